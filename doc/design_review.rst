@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan,
+and again later from the plan alone. Each row gives the failing case they showed, its severity,
+the fix now in the specification, and the test or run of this repository that covers it. A row
+whose cover has not passed yet says so, and the item stands in ``signoff/pending``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The second copy of a pair abuts only the bus pins of the first. Its clocks, resets and
+       register port face a macro that blocks M1 to M7, so it has no reachable clock.
+     - serious
+     - Clocks, resets, ``chain_pos`` and the register port are forwarded to east pins on the track
+       and layer of their west pins.
+     - floorplan check (``make check-floorplan``); pair bench (``tb/run_icarus.sh``); pair timing on
+       the views is not run yet
+   * - R2
+     - A copy-select register crossing on a toggle loses its value after a reset of either side and
+       opens the ports before it arrives.
+     - serious
+     - No register steers the datapath. The copy is named by ``chain_pos``. The clear and status
+       crossings are four-phase handshakes that restart after either reset.
+     - bench runs ``core_reset``, ``cfg_reset`` and ``regs``; ``crossings`` at sign-off
+   * - R3
+     - A core reset of the first copy alone clears beats held for the second, which then merges a
+       truncated descriptor with the next.
+     - serious
+     - The raw resets are forwarded with the clocks, so a pair resets together.
+     - pair bench; bench run ``core_reset`` (east buffers empty after reset, fresh descriptor
+       forwarded whole)
+   * - R4
+     - A registered ready stays high through the cycle in which the reset pin falls, and a beat is
+       lost at that edge.
+     - serious
+     - Resets are synchronized for assertion too; the port outputs clear one edge before the logic,
+       and a beat taken at that edge is dropped with the queue on both sides (see S3).
+     - bench run ``core_reset`` and ``cfg_reset`` (reset asserted with valid high on every port)
+   * - R5
+     - A job can read its window before the writes that loaded it have drained, and in a pair a
+       descriptor can pass window beats held in the east buffer.
+     - serious
+     - Write fence by per-queue counts. A descriptor beat leaves the east buffer only after the
+       window and original beats accepted before it.
+     - bench run ``reuse`` (worst alignment, last words and descriptor back to back), east order
+       check in every run
+   * - R6
+     - The kit's 256x128 model ORs writes into the old word and the 64x256 has no model, so no run
+       is bit-exact after a slot is reused.
+     - serious
+     - Own simulation models with a plain write, for RTL and netlists.
+     - bench run ``reuse`` (fifth load into slot 0); ``gatesim`` at sign-off
+   * - R7
+     - A full descriptor queue in one copy holds the shared bus and starves the other copy.
+     - serious
+     - Host credits, and a descriptor ready that does not depend on the copy's own store (see S1).
+     - bench run ``regs`` (credit overflow) and ``workload``
+   * - R8
+     - One candidate per T cycles cannot hold for short jobs, because every job needs 256 window
+       beats on a bus the pair shares.
+     - serious
+     - Throughput is the issue rate with windows loaded; the bus keeps pace from S N of 16 at L = 4.
+     - bench run ``workload`` (``FIGURE candidate_cycles``)
+   * - R9
+     - Hold between abutted copies at FF: east data can arrive inside the second copy's hold window.
+     - serious
+     - East data outputs must hold until the forward delay plus 30 ps after the mean clock at FF;
+       east ready and register inputs get 550 ps plus the forward delay.
+     - ``constraints/func.sdc``; each copy's sign-off at FF; pair timing on the views is not run yet
+   * - R10
+     - The drop budget spent the whole 3% inside the macro.
+     - minor
+     - Designed to 2% by layer group, the 3% limit stands.
+     - ``ir`` at sign-off (not run yet)
+   * - R11
+     - The region table gave a bank less than its width and the east strip less than 14 um.
+     - minor
+     - Table redrawn.
+     - floorplan check
+   * - R12
+     - About 900 ps per stage was claimed, against about 800 ps after scan flip-flop overhead.
+     - minor
+     - 800 ps stated, synthesis aims at 650 ps.
+     - placed timing at trial (runs table)
+   * - R13
+     - L = 8 needs 15 contiguous samples per row and cycle, and two words give 13 at worst.
+     - minor
+     - L is 2 or 4.
+     - none needed
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With two jobs stored, a copy's full queue dropped its ``dsc_ready``. Every beat is also
+       forwarded east, so the other copy's east buffer filled and it idled although the host
+       respected its credits.
+     - serious
+     - The descriptor store holds both credited jobs, the running one included, and ``dsc_ready``
+       depends only on the east buffer. A descriptor beyond the credit is dropped and flagged.
+     - bench run ``regs`` (credit overflow) and ``workload``
+   * - S2
+     - Spans starting at sample 10 of a word kept one bank busy 30 of 32 cycles, so a window took 32
+       slots to load and jobs ran at half rate from S N = 16.
+     - serious
+     - The bank of a column word alternates with the row, which leaves each bank at least 9 idle
+       cycles per slot.
+     - bench runs ``reuse`` and ``workload`` (worst alignment vectors)
+   * - S3
+     - A reset pin falling late in a cycle clears a ready that the encoder has already sampled, or
+       clears it inside the encoder's setup window; timing sign-off sees nothing because the pin is
+       asynchronous.
+     - serious
+     - Assertion is synchronized too, the handshake outputs clear one edge ahead of the logic, and a
+       reset pulse lasts at least four cycles.
+     - bench runs ``core_reset`` and ``cfg_reset``; ``crossings`` at sign-off
+   * - S4
+     - A register access to copy 0 was forwarded to copy 1, which waited for a neighbour that does
+       not exist and hung later accesses.
+     - serious
+     - Only the copy with ``chain_pos`` 0 forwards, and only for addresses with bit 7 set; the end of
+       a chain ties ``east_cfg_ack`` low.
+     - pair bench (``tb/run_icarus.sh``); bench run ``chain``

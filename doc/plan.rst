@@ -1,0 +1,361 @@
+Plan
+====
+
+The ``smvd`` macro refines the symmetric motion vector of a bi-predicted unit of 8x8 to 16x16 luma
+samples. For up to 32 quarter-sample offsets it interpolates both reference lists, averages them,
+subtracts the original, takes the 8x8 Hadamard SATD of each sub-block, adds a rate term and keeps
+the cheapest offset. It is hardened once in ASAP7 at 1.0 GHz and placed sixteen times on the chip
+as eight abutted pairs. Ports, formats and registers are in the interface page; this page explains
+how the macro is built and derives its sizes and margins.
+
+Names and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Top module and sign-off name
+     - ``smvd``, one flat level
+   * - Clocks
+     - ``clk`` 1.0 ns; ``cfg_clk`` 4.0 ns, asynchronous; forwarded as ``east_clk``, ``east_cfg_clk``
+   * - Modes
+     - ``func``; ``shift`` (scan shift, both clocks 10 ns)
+   * - Lanes
+     - ``LANES`` = L = 4 (2 is also supported); G = 8/L lane groups per row
+   * - Slot
+     - T = 128/L = 32 cycles per candidate
+   * - Cells
+     - about 50,000 placed (estimate); limit 100,000
+
+L = 8 is not supported. A row of eight horizontal outputs at L lanes per cycle needs L + 7
+contiguous samples per cycle, and two adjacent 12-sample words give at least 13 from any start,
+which covers L = 2 (9) and L = 4 (11) but not L = 8 (15).
+
+Data flow
+---------
+
+A candidate is one 8x8 sub-block at one offset, on both lists, and takes one slot of T cycles. The
+horizontal pass needs 15 rows of 8 outputs (8 rows plus 7 of filter support). The slot holds 16
+row times of G cycles; the sixteenth is idle on every bank and serves window writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Window read and align
+     - ``smvd_window_read`` (x2)
+     - reads both banks of its list, registers the words, selects the L + 7 sample span
+   * - Interpolation array
+     - ``smvd_interp`` (x2)
+     - L horizontal 8-tap lanes (>> 2), a 7-row buffer of 8 columns, L vertical lanes (>> 6)
+   * - Average and residual
+     - ``smvd_residual``
+     - average, clip, original minus prediction
+   * - Hadamard SATD
+     - ``smvd_satd``
+     - row transform, transpose buffer, column transform, sum of magnitudes
+   * - Cost and best
+     - ``smvd_cost``
+     - sum over sub-blocks with the rate, single-cycle compare and update
+   * - Job sequencer
+     - ``smvd_sequencer``
+     - descriptor store, candidate issue, read commands, rate, write fence, result queue
+   * - Write paths
+     - ``smvd_window_write``, ``smvd_original_write``
+     - per-bank write queues drained into idle bank cycles, write counts for the fence
+   * - East copies
+     - ``smvd_east_copy``
+     - west readies, east buffers, descriptor ordering, clock, reset and ``chain_pos`` forward
+   * - Register port
+     - ``smvd_regs``
+     - registers, request forward, status and clear crossings
+   * - Wrappers
+     - ``smvd_sram_window``, ``smvd_sram_original``, ``smvd_clock_gate``, ``smvd_sync``,
+       ``smvd_reset_sync``
+     - kit SRAMs with read priority, ICG, synchronizers
+
+Pipeline
+~~~~~~~~
+
+Cycle numbers below count from the cycle c0 in which the sequencer presents a read command. Every
+unit has a fixed latency, so the sequencer delays its own small sideband to meet the data instead
+of carrying it through the filters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - c0
+     - read command from sequencer registers; bank addresses at the SRAM pins
+   * - c1
+     - SRAM read data; registered at the end of c1
+   * - c2
+     - align: the L + 7 sample span is selected from the two registered words and registered
+   * - c3, c4
+     - horizontal 8-tap pass: partial sums, then carry-propagate add and shift by 2
+   * - c5
+     - horizontal result enters the row buffer; vertical partial sums from 7 stored rows and the new one
+   * - c6
+     - vertical carry-propagate add and shift by 6; prediction registered at the end of c6
+   * - c5 to c6
+     - original row read (command in c5, data registered at the end of c6)
+   * - c7
+     - prediction and original row valid; average, clip and residual, registered
+   * - c8 onward
+     - SATD rows, transpose, columns, sum; cost and compare
+
+A residual row of a candidate leaves ``smvd_residual`` as G beats of L samples, and the eight rows
+of a candidate come in 8G consecutive cycles, then the stream is idle for 8G cycles.
+
+The SATD has a slot to finish a candidate. The row transform takes the two butterfly stages of
+the 8-point transform in two cycles. The 8x8 transpose buffer is written row by row and read column
+by column, one column per cycle, while no rows of the next candidate arrive, so one buffer serves.
+The column transform takes two cycles and the sum of eight magnitudes two more, and the candidate's
+SATD is out at most 14 cycles after its last residual beat. The cost unit adds it to the offset's
+running total, which starts at the rate, and the compare and update of the best cost and index is
+one stage.
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+These are the signals between units, with the cycle in which they are valid. Widths are for any L.
+
+Sequencer to each window read and interpolation pair (list 0 and list 1 get separate commands in
+the same cycle):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Cycle
+     - Meaning
+   * - ``cmd_valid``
+     - c0
+     - one horizontal row group is read
+   * - ``cmd_slot[1:0]``, ``cmd_row[4:0]``, ``cmd_col[5:0]``
+     - c0
+     - window slot, window row, window column of the first tap of lane 0
+   * - ``cmd_hrow[3:0]``, ``cmd_group[1:0]``
+     - c0
+     - horizontal row in the candidate (0 to 14), lane group in the row (0 to G - 1)
+   * - ``cmd_frac_x[1:0]``, ``cmd_frac_y[1:0]``
+     - c0
+     - filter phases of this list for the candidate
+
+Interpolation output: ``pred_valid`` and ``pred[18L-1:0]`` (lane i in bits ``[18i+17:18i]``,
+signed) in c7 for every command with ``cmd_hrow`` of 7 or more, in command order. Output row
+``cmd_hrow - 7`` of the candidate, lane group ``cmd_group``.
+
+Within a candidate the commands come in order of ``cmd_hrow`` then ``cmd_group``, one per cycle,
+for 15G cycles, then G idle cycles. ``cmd_frac_y`` is constant over a candidate, and the first
+command of a candidate has ``cmd_hrow`` 0.
+
+Sequencer to the original SRAM: read enable and address in c5, for the command of ``cmd_group`` 0
+of each ``cmd_hrow`` of 7 or more. Sequencer to ``smvd_residual`` in c6: ``org_take`` (register the
+row) and ``org_half`` (samples 8 to 15 when 1). In c7, aligned with the prediction:
+``dp_valid``, ``dp_group[1:0]``, ``dp_row[2:0]``, ``dp_sub_last`` (last sub-block of the offset),
+``dp_off_last`` (last offset of the job), ``dp_index[4:0]`` (offset index) and ``dp_entry``
+(descriptor store entry).
+
+``smvd_residual`` to ``smvd_satd`` in c8: ``rs_valid``, ``rs_data[11L-1:0]`` (signed), and the
+sideband fields above renamed ``rs_*``.
+
+``smvd_satd`` to ``smvd_cost``: ``sd_valid`` for one cycle per candidate, ``sd_value[19:0]``,
+``sd_sub_last``, ``sd_off_last``, ``sd_index[4:0]``, ``sd_entry``.
+
+Sequencer to ``smvd_cost``: ``rate_valid`` and ``rate_value[14:0]``, one per offset, in offset
+order, no later than the cycle in which that offset's first command issues. The cost unit keeps
+them in a four-entry queue and takes one at each ``sd_sub_last``.
+
+``smvd_cost`` to sequencer: ``done_valid`` for one cycle per job, ``done_entry``,
+``done_cost[23:0]``, ``done_index[4:0]``, at most 3 cycles after the job's last ``sd_valid``.
+
+Window SRAM wrapper (``smvd_sram_window``): ``rd_en``, ``rd_addr[7:0]``, and ``rd_data[127:0]``
+valid in the cycle after ``rd_en`` only; ``wr_valid``, ``wr_addr[7:0]``, ``wr_data[127:0]`` and
+``wr_grant``, which is ``wr_valid`` and not ``rd_en`` in the same cycle. A granted write is
+done at the end of that cycle. The original wrapper (``smvd_sram_original``) is the same with a
+6-bit address and 160-bit data.
+
+Reading the window
+~~~~~~~~~~~~~~~~~~
+
+For list l, offset ``(dx, dy)`` and sub-block origin ``(sx, sy)``, the quarter-sample position is
+``q = frac + dx`` for list 0 and ``q = frac - dx`` for list 1 (likewise in y), with integer part
+``i = floor(q/4)`` and phase ``q mod 4``. Horizontal row h (0 to 14) and lane group g read window row
+``4 + sy + i_y + h`` from column ``4 + sx + i_x + L g``. Both stay within 0 to 30, inside the
+32 by 48 slot, for every legal offset.
+
+Each command needs word ``w = floor(col/12)`` and word ``w + 1`` of its row, which lie in different
+banks. A bank whose needed word is the one it read last (same address, no read since) is not read
+again, and the registered word is reused. At most alignments one pair of reads serves a whole row.
+At the worst one (a span starting at sample 10 of a word), one bank is read twice per row and the
+other once, and the row-alternating bank mapping moves the double read to the other bank on odd
+rows. Each bank is then busy at most 23 of 32 cycles at L = 4.
+
+Writes
+~~~~~~
+
+A kept west beat goes straight into the write queue of its bank (two entries each, four window
+queues and one original queue) in the cycle it is accepted. A queue writes its head whenever its
+bank has no read in that cycle. Each queue counts the beats that entered it and the beats written,
+modulo 16, and the sequencer snapshots the entered counts when a descriptor's last beat is kept.
+A job may issue once every written count has reached its snapshot. Since each queue writes in order,
+this is exactly the write fence of the interface.
+
+Descriptors and results
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer parses kept descriptor beats into the two-entry store: header, rate fields and up to
+32 offsets of 12 bits. An entry is freed when its result transfers. Jobs issue in order, each at a
+slot boundary after the previous job's last candidate. A malformed job issues nothing and gives its
+error result once every earlier job's result is queued. The result queue has two entries, which
+the credit rule never overfills.
+
+Pair
+----
+
+Each copy forwards every accepted west beat unchanged to its east port through a two-entry buffer
+per bus. The buffer entry of a descriptor beat holds two small counts, the window and original beats
+that were still ahead of it in their east buffers when it was accepted. Each count falls as those
+beats leave, and ``east_dsc_valid`` may rise only when both are zero.
+
+The register request goes east only from the copy with ``chain_pos`` 0 and only for addresses with
+bit 7 set, so the last copy never forwards and its tied-low ``east_cfg_ack`` cannot hang an access.
+``clk`` and ``cfg_clk`` reach ``east_clk`` and ``east_cfg_clk`` through buffered paths kept apart from
+the clock tree, and the raw resets reach ``east_rst_n`` and ``east_cfg_rst_n`` through buffers.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` enters on the west edge at mid-height and runs on a trunk to the die centre, where the tree
+starts. Insertion delay is at most 350 ps and skew at most 80 ps to every register and SRAM clock
+pin at SS and FF, so that abutted copies time against each other.
+
+Each reset is synchronized for assertion and release by two flip-flops (``smvd_reset_sync``) and
+then delayed one more cycle for the internal logic, so the port outputs clear one edge ahead of the
+logic behind them. All registers reset synchronously, because the kit's scan flip-flops have no
+asynchronous reset. ``test_mode`` bypasses both stages in scan.
+
+The only crossings are between the register port and the core:
+
+* a clear request, ``cfg_clk`` to ``clk``, by a four-phase request and acknowledge;
+* the status snapshot (``busy``, ``overflow``, ``malformed``, ``JOBS``), ``clk`` to ``cfg_clk``, held
+  in a core register while the four-phase handshake that requested it is open, and taken in the
+  register domain when the synchronized acknowledge arrives.
+
+Each handshake signal passes a two-flop synchronizer (``smvd_sync``). Each side restarts from idle
+after its own reset: a request or acknowledge that falls during the other side's reset is seen as
+idle, and the other side returns to idle by the ordinary protocol.
+
+Clock gates (``smvd_clock_gate`` around ``ICGx1_ASAP7_75t_R``) sit ahead of the interpolation row
+buffers, the transpose buffer, the write queues, the descriptor store and the east buffers. Their
+test enable is ``scan_en``.
+
+Test
+----
+
+Full scan, with eight chains on ``clk``, balanced within one flip-flop, and one on ``cfg_clk``. No
+chain mixes clocks, so no lockup latch is needed, and no chain ends on a synchronizer's first stage.
+The scan ports stand in the RTL with outputs tied low, and the flow swaps flip-flops for scan
+flip-flops after the floorplan and stitches the chains by location after global placement.
+
+Timing budgets
+--------------
+
+At SS, 0.63 V and 100 C, a 1000 ps cycle leaves about 800 ps for logic and wire after 30 ps of
+setup uncertainty, about 120 ps of scan flip-flop clock-to-output and setup, and 5% derate on the
+rest. Synthesis aims at 650 ps per stage. The placed design is judged at trial against a worst
+slack of -50 ps, with scan flip-flops, clock gates, derates and uncertainty.
+
+Port budgets count from the mean clock arrival at the registers. West data inputs and ``res_ready``
+have 450 ps of input delay. East data outputs have 550 ps of output delay, the result and the west
+readies 450 ps. The register port has 40% of 4 ns at the west edge and 60% at the east edge. The
+second copy is clocked later than the first by the forward delay d (clock pin to ``east_clk``,
+60 to 100 ps at SS), so its east ready and register inputs get 550 ps plus d, and the east data
+outputs must hold until d plus 30 ps after the mean clock at FF.
+
+Hold is checked at FF with 8 ps uncertainty. The window SRAM inputs need about 50 ps of hold.
+
+Latency
+~~~~~~~
+
+The bound is ``T (S N + 1) + 16`` cycles from the last descriptor beat. At most 8 cycles pass
+before the first command (store, fence check, slot start), and the last candidate's slot starts
+``T (S N - 1)`` cycles after the first. In that slot the last command is in c29 (at L = 4), the
+prediction is out in c36 and the last residual beat in c37. The SATD is out at most 14 cycles later,
+the best cost 3 cycles after that and the result register one more, which is c55. The total is at
+most ``8 + T (S N - 1) + 56 = T S N + 32`` cycles, 16 inside the bound of ``T S N + 48``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Kit macro
+     - Organization
+   * - ``u_win_l0_b0``, ``u_win_l0_b1``, ``u_win_l1_b0``, ``u_win_l1_b1``
+     - ``fakeram_256x128`` (16.72 x 84.0 um)
+     - 256 words of 12 samples (120 of 128 bits), four 64-word slots
+   * - ``u_original``
+     - ``fakeram7_64x256`` (33.25 x 46.8 um)
+     - 64 words of 16 samples (160 of 256 bits), four 16-row slots
+
+All five are single-port, and reads have priority over writes. The kit's simulation model of the
+256x128 macro ORs each write into the old word and the 64x256 has none, so we use our own models,
+with a plain write, for RTL and netlist simulation. Their timing views are typical only, so every
+figure that rests on them is an estimate.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as high at 56% starting utilization, macros included.
+With about 6,000 um2 of cells and 7,174 um2 of SRAM the core is near 218 by 109 um. It is fixed at
+RTL freeze from the synthesized area. Data flows west to east, and each list's logic sits between
+its own two banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - Region
+   * - 0 to 22
+     - west interface: write queues, descriptor store, register port, start of the forward paths
+   * - 22 to 38.7
+     - ``u_win_l0_b0``, mirrored so its pins face east
+   * - 38.7 to 68.7
+     - list-0 channel: window read, interpolation array 0
+   * - 68.7 to 85.4
+     - ``u_win_l0_b1``, pins facing west
+   * - 85.4 to 140.6
+     - centre: ``u_original`` on the south edge, pins facing east; residual, SATD, cost, sequencer;
+       result pins above them on the north edge
+   * - 140.6 to 157.3
+     - ``u_win_l1_b0``, pins facing east
+   * - 157.3 to 187.3
+     - list-1 channel
+   * - 187.3 to 204
+     - ``u_win_l1_b1``, pins facing west
+   * - 204 to 218
+     - east buffers and the ends of the forward paths
+
+The window banks stand upright and centred in height, which leaves routing bands of about 12 um
+above and below them. Channels are at least 14 um wide or closed, so that every row gets taps. The
+west-to-east buses run on M4 and M6 in the bands and on M6 over the banks. Every east pin sits on the
+track and layer of its west pin, so the second copy's west edge meets the first copy's east edge.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 stripes, and M7, M8 and M9 straps. M8 and M9 carry only
+power, on the chip grid's pitch. Signals stay on M1 to M7. The limit is 3% of static drop per rail;
+we design to 2% (1% for M9 to M7, 0.75% for M6 to M4 and the SRAM pins, 0.25% for the rails) and
+keep 1% for the chip grid ahead of the macro. Sign-off feeds each rail at the ends of its M9 straps
+on the macro's edge, which assumes no bump over the macro. The drop analysis assumes 6 mW per
+256x128 macro and 4 mW per 64x256 macro.
