@@ -316,10 +316,13 @@ Candidates (one sub-block at one offset, on both lists) issue every T cycles, of
 sub-blocks of offset 0, then of offset 1, and so on. A stream of jobs with their windows loaded runs
 at exactly one candidate per T cycles, with no idle slot between jobs.
 
-With the engine idle, the job's windows and original loaded and ``res_ready`` high, ``res_valid``
+With the engine idle, the job's window and original beats written to their banks and ``res_ready``
+high, ``res_valid``
 rises at most ``T (S N + 1) + 16`` cycles after the edge at which the descriptor's last beat is
 accepted. A job that waits behind another counts from the edge at which its first candidate may
-issue, one slot after the previous job's last candidate.
+issue, one slot after the previous job's last candidate. A malformed job's error result rises at most
+16 cycles after its last beat, or after the result of the job ahead of it is queued, whichever is
+later.
 
 Write fence
 ~~~~~~~~~~~
@@ -332,8 +335,8 @@ Slot reuse
 ~~~~~~~~~~
 
 A write to a window or original slot that a queued or running job uses is not blocked. The job then
-reads whatever each word holds at the cycle it is read, and its result is unspecified but is
-returned. The host reloads a slot only after the results of every job that uses it, or accepts an
+reads whatever each word holds at the cycle it is read, and its cost and index are unspecified,
+but the result is returned with its tag. The host reloads a slot only after the results of every job that uses it, or accepts an
 unspecified result.
 
 Credits
@@ -362,14 +365,15 @@ Accesses are request and acknowledge on ``cfg_clk``. The host raises ``cfg_req``
 completes at that edge, where ``cfg_rdata`` is valid for a read. ``cfg_ack`` is high for exactly
 one cycle, and a request seen while ``cfg_ack`` is high is not taken, so the host may present its
 next access in the cycle after completion. A local access completes at the second rising edge at which
-``cfg_req`` is seen high. ``cfg_rdata`` is 0 outside an acknowledge cycle.
+``cfg_req`` is seen high. ``cfg_rdata`` is 0 outside an acknowledge cycle, and returns the register's old value in the
+acknowledge cycle of a write. A write takes effect at the edge that completes it.
 
 ``cfg_addr[7]`` names the copy. A copy answers an address whose bit 7 equals its ``chain_pos``.
 When ``chain_pos`` is 0 and bit 7 is 1, the request is passed to the east port unchanged, and the
 neighbour's acknowledge and read data are returned on the west port one cycle after they arrive.
 No other request is forwarded. A copy with ``chain_pos`` 1 that receives an address with bit 7 low
 acknowledges it with read data 0 and ignores a write. The last copy of a chain has
-``east_cfg_ack`` tied low.
+``east_cfg_ack`` and ``east_cfg_rdata`` tied low and its east readies tied high.
 
 Registers
 ~~~~~~~~~
@@ -391,7 +395,7 @@ Registers
    * - 0x01
      - ``STATUS``
      - RO
-     - [0] ``chain_pos``, [1] ``busy`` (a job is stored or a result is pending), [2] ``overflow``
+     - [0] ``chain_pos``, [1] ``busy`` (the store holds a job, from its first kept beat, or a result is pending), [2] ``overflow``
        (sticky), [3] ``malformed`` (sticky), others 0
    * - 0x02
      - ``JOBS``
@@ -401,7 +405,7 @@ Registers
      - ``CONTROL``
      - RW
      - writing 1 to bit 0 clears ``overflow``, ``malformed`` and ``JOBS`` in the core; bit 0 reads
-       1 until the clear has been done
+       1 until the clear has been done; bits 31:1 read 0
    * - 0x04
      - ``SCRATCH``
      - RW
@@ -436,11 +440,18 @@ Core reset alone (``rst_n``)
   a queue are lost, so the host reloads any slot it was loading. ``res_valid``, ``win_ready``,
   ``org_ready``, ``dsc_ready`` and the east valids are low during reset. The register port keeps
   working, and ``STATUS`` and ``JOBS`` read their last sampled values until the core answers again.
+  The core side of the status handshake stays idle for 15 ``clk`` cycles after its reset ends, so
+  that an acknowledge still in flight from before the reset is never taken as the answer to a new
+  request. With ``cfg_clk`` at a quarter of ``clk`` and the four-cycle minimum pulse, that covers
+  every handshake signal in the synchronizers. A clear that was requested before a core reset may be
+  done again after it, which changes nothing since the reset also cleared the bits.
 
 Register-port reset alone (``cfg_rst_n``)
   Returns ``SCRATCH`` to 0, abandons an access in progress (no acknowledge is given for it), drops
-  ``east_cfg_req`` and clears the sampled status. The core is not affected. A clear requested
-  before the reset is done at most once.
+  ``east_cfg_req`` and clears the sampled status, which is sampled again within 16 ``cfg_clk``
+  cycles of release. The core is not affected. A clear requested before the reset is done at most
+  once. A request held high across the release is taken at the first edge after the logic leaves
+  reset, and completes at the next edge as any local access.
 
 Test
 ----
