@@ -1,0 +1,127 @@
+# smvd: synthesis to placement, checks and CI
+
+include flow/config.mk
+
+DESIGN_JSON ?= design.json
+OUT         ?= build/smvd
+FLOW_SDC    ?= constraints/func.sdc
+SIGNOFF     ?= signoff/smvd.toml
+
+export FLOW_HOME PLATFORM_DIR THREADS OUT DESIGN_JSON FLOW_SDC SIGNOFF
+export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS FF_LIBS
+export SYNTH_DFF_LIB SYNTH_TARGET_PS DONT_USE_CELLS SLVT_CELLS TIEHI_CELL TIELO_CELL FEEDTHROUGH_BUFFER
+export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN CHIP_GRID_PITCH MACRO_HALO EDGE_PIN_LAYERS NORTH_PIN_LAYER
+export SOUTH_PIN_LAYER TAP_CELL TAP_DISTANCE M7_STRAP_PITCH M89_STRAP_WIDTH
+export SCAN_CHAINS_CLK SCAN_CHAINS_CFG PLACE_DENSITY SETUP_MARGIN_PS
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+export TMPDIR = /tmp
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+# OpenROAD writes each stage's log under logs/, and the console shows its end only on failure
+openroad = openroad -no_init -exit -log $(OUT)/logs/$(1).log $(2) > /dev/null || { tail -40 $(OUT)/logs/$(1).log; exit 1; }
+
+.PHONY: all synth floorplan pdn scan global_place stitch place picture ci check-floorplan check-floorplan-fault power-sources clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(OUT)/synth.v
+floorplan: $(OUT)/floorplan.odb
+pdn: $(OUT)/pdn.odb
+scan: $(OUT)/scan.odb
+global_place: $(OUT)/global_place.odb
+stitch: $(OUT)/stitched.odb
+place: $(OUT)/placed.odb
+
+# Stamps
+# A stage is redone when the hash of its inputs changes: scripts, settings and the checkpoint
+# before it, by content rather than by date.
+COMMON_VARS = FLOW_HOME TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS FF_LIBS DONT_USE_CELLS SLVT_CELLS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER FLOW_SDC
+SYNTH_VARS = FLOW_HOME MACRO_LIBS SS_LIBS SYNTH_DFF_LIB SYNTH_TARGET_PS DONT_USE_CELLS SLVT_CELLS TIEHI_CELL \
+  TIELO_CELL FEEDTHROUGH_BUFFER
+FLOORPLAN_VARS = $(COMMON_VARS) CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN CHIP_GRID_PITCH MACRO_HALO EDGE_PIN_LAYERS \
+  NORTH_PIN_LAYER SOUTH_PIN_LAYER TAP_CELL TAP_DISTANCE TIEHI_CELL TIELO_CELL
+PDN_VARS = $(COMMON_VARS) CHIP_GRID_PITCH M7_STRAP_PITCH M89_STRAP_WIDTH MACRO_HALO
+SCAN_VARS = $(COMMON_VARS)
+GLOBAL_PLACE_VARS = $(COMMON_VARS) PLACE_DENSITY
+STITCH_VARS = $(COMMON_VARS) SCAN_CHAINS_CLK SCAN_CHAINS_CFG
+PLACE_VARS = $(COMMON_VARS) SETUP_MARGIN_PS
+
+define stamp
+	@mkdir -p $(@D) $(OUT)/logs
+	@{ sha256sum $(1); echo '$(foreach v,$(2),$(v)=$($(v)))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(OUT)/stamps/synth: FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL) flow/synth.tcl,$(SYNTH_VARS))
+
+$(OUT)/synth.v: $(OUT)/stamps/synth
+	yosys -q -l $(OUT)/logs/synth.log -c flow/synth.tcl
+
+$(OUT)/stamps/floorplan: $(OUT)/synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/load.tcl $(FLOW_SDC),$(FLOORPLAN_VARS))
+
+$(OUT)/floorplan.odb: $(OUT)/stamps/floorplan
+	$(call openroad,floorplan,flow/floorplan.tcl)
+
+$(OUT)/stamps/pdn: $(OUT)/floorplan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl flow/load.tcl $(FLOW_SDC),$(PDN_VARS))
+
+$(OUT)/pdn.odb: $(OUT)/stamps/pdn
+	$(call openroad,pdn,flow/pdn.tcl)
+
+$(OUT)/stamps/scan: $(OUT)/pdn.odb FORCE
+	$(call stamp,$< flow/scan.tcl flow/load.tcl $(FLOW_SDC),$(SCAN_VARS))
+
+$(OUT)/scan.odb: $(OUT)/stamps/scan
+	$(call openroad,scan,flow/scan.tcl)
+
+$(OUT)/stamps/global_place: $(OUT)/scan.odb FORCE
+	$(call stamp,$< flow/global_place.tcl flow/load.tcl $(FLOW_SDC),$(GLOBAL_PLACE_VARS))
+
+$(OUT)/global_place.odb: $(OUT)/stamps/global_place
+	$(call openroad,global_place,flow/global_place.tcl)
+
+$(OUT)/stamps/stitch: $(OUT)/global_place.odb FORCE
+	$(call stamp,$< flow/stitch.tcl flow/load.tcl $(FLOW_SDC),$(STITCH_VARS))
+
+$(OUT)/stitched.odb: $(OUT)/stamps/stitch
+	$(call openroad,stitch,flow/stitch.tcl)
+
+$(OUT)/stamps/place: $(OUT)/stitched.odb FORCE
+	$(call stamp,$< flow/place.tcl flow/load.tcl $(FLOW_SDC),$(PLACE_VARS))
+
+$(OUT)/placed.odb: $(OUT)/stamps/place
+	$(call openroad,place,flow/place.tcl)
+
+# Feed points of the drop analysis, written by the power grid stage for the sign-off configuration
+power-sources: $(OUT)/pdn.odb
+	cp $(OUT)/power_sources.toml signoff/smvd_power.toml
+
+# Floorplan and scan targets held against the placed design
+check-floorplan: $(OUT)/placed.odb
+	openroad -no_init -exit -log $(OUT)/logs/check_floorplan.log flow/check_floorplan.tcl
+
+# The same check on a copy with one east pin moved off its west twin's track must fail
+check-floorplan-fault: $(OUT)/placed.odb
+	CHECK_INPUT=$(OUT)/moved_pin.def $(call openroad,moved_pin,tests/cases/moved_pin/make_moved_pin.tcl)
+	if CHECK_INPUT=$(OUT)/moved_pin.def openroad -no_init -exit -log $(OUT)/logs/check_moved_pin.log flow/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a moved east pin"; exit 1; fi
+	grep "off the track of" $(OUT)/logs/check_moved_pin.log
+
+# Layout picture of the placed design
+picture: runs/placement.png
+
+runs/placement.png: $(OUT)/placed.odb
+	klayout -zz -r flow/picture.py -rd def_file=$(OUT)/placed.def -rd png_file=$@ -rd width=1600
+
+ci:
+	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff-ci
+	$(MAKE) place
+	signoff run $(SIGNOFF) --early $(OUT)/placed.odb --out build/signoff-ci-early
+	$(MAKE) check-floorplan check-floorplan-fault
+
+clean:
+	rm -rf $(OUT)

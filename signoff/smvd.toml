@@ -1,0 +1,58 @@
+include = ["signoff/smvd.limits.toml", "signoff/smvd_power.toml"]
+design = "design.json"
+
+[files]
+synth = "build/smvd/synth.v"
+odb = "build/smvd/final.odb"
+gds = "build/smvd/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset pin is synchronized in its own domain by smvd_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes both resets straight from their pins while shifting, past the synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["chain_pos"]
+reason = "strap tied at integration, constant while the macro runs"
+
+# Register port handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.clear_request", "u_regs.clear_ack", "u_regs.snapshot_request", "u_regs.snapshot_ack"]
+reason = "four-phase clear and status handshakes, each signal through smvd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold"]
+reason = "status word held in the core while the snapshot handshake is open, taken when the synchronized acknowledge arrives"
