@@ -96,7 +96,7 @@ All data ports are synchronous to ``clk`` except the register port, which is syn
    * - ``east_win_*``, ``east_org_*``, ``east_dsc_*`` (valid, inst, bank, addr, data, last)
      - out
      - east
-     - every accepted west beat, unchanged, from a two-entry buffer per bus
+     - every accepted west beat, unchanged, from a three-entry buffer per bus
    * - ``east_win_ready``, ``east_org_ready``, ``east_dsc_ready``
      - in
      - east
@@ -128,7 +128,12 @@ beat's fields in the same cycle.
 
 A west ready is high when, after the current edge, the east buffer of that bus has room for one
 more beat and, for the window and original buses, every own write queue of that bus has room for
-one more beat. Note that the descriptor ready depends only on the east buffer (see Credits).
+one more beat. The east buffer's room is counted from the beats it held before the edge and the
+beat accepted at the edge, without the beat that leaves east at the same edge, so the ready falls
+when these come to three. With the east side always ready, each bus still takes a beat every cycle,
+except that descriptor beats held back behind window or original beats (see Instance select) can
+lower the descriptor ready. Note that the descriptor ready depends only on the east buffer (see
+Credits).
 
 Instance select
 ~~~~~~~~~~~~~~~

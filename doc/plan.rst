@@ -219,10 +219,16 @@ the credit rule never overfills.
 Pair
 ----
 
-Each copy forwards every accepted west beat unchanged to its east port through a two-entry buffer
-per bus. The buffer entry of a descriptor beat holds two small counts, the window and original beats
-that were still ahead of it in their east buffers when it was accepted. Each count falls as those
-beats leave, and ``east_dsc_valid`` may rise only when both are zero.
+Each copy forwards every accepted west beat unchanged to its east port through a three-entry buffer
+per bus. The buffer entry of a descriptor beat holds two small counts (0 to 3), the window and
+original beats that were still ahead of it in their east buffers when it was accepted. Each count
+falls as those beats leave, and ``east_dsc_valid`` may rise only when both are zero.
+
+The west ready of a bus is computed from the beats its east buffer holds and the beat accepted at
+the edge, without the beat leaving east at that edge. The east ready inputs arrive late at the far
+edge of the macro (see Timing budgets), so they feed only the east buffers and never cross to the
+west readies. The third entry makes up for this pessimism, so a bus keeps one beat per cycle while
+its east side is ready, apart from descriptor beats that the counts hold back.
 
 The register request goes east only from the copy with ``chain_pos`` 0 and only for addresses with
 bit 7 set, so the last copy never forwards and its tied-low ``east_cfg_ack`` cannot hang an access.

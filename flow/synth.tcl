@@ -11,7 +11,12 @@ foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
   read_liberty -lib $lib
 }
 
-read_slang --top $top --ignore-assertions -D SYNTHESIS {*}[dict get $design files]
+# LANES is set here only for the trial synthesis that compares lane counts
+set overrides {}
+if {[info exists ::env(LANES)]} {
+  lappend overrides -G LANES=$::env(LANES)
+}
+read_slang --top $top --ignore-assertions -D SYNTHESIS {*}$overrides {*}[dict get $design files]
 hierarchy -check -top $top
 
 # Generic synthesis, flat

@@ -1,5 +1,5 @@
 // West readies and east copies of the window, original and descriptor buses. Every accepted
-// west beat enters the two-entry east buffer of its bus, and a beat whose instance matches
+// west beat enters the three-entry east buffer of its bus, and a beat whose instance matches
 // chain_pos is also handed to this copy's queues in the cycle it is accepted. A descriptor beat
 // leaves east only after the window and original beats accepted with it or before it.
 module smvd_east_copy (
@@ -54,9 +54,11 @@ module smvd_east_copy (
   input east_dsc_ready
 );
 
+  wire win_buffer_room;
+  wire org_buffer_room;
+  wire dsc_buffer_room;
   wire [1:0] win_level;
   wire [1:0] org_level;
-  wire dsc_room;
 
   // West transfers
   wire win_take = win_valid & win_ready;
@@ -87,6 +89,7 @@ module smvd_east_copy (
     .scan_en(scan_en),
     .push(win_take),
     .push_data({win_inst, win_bank, win_addr, win_data}),
+    .room(win_buffer_room),
     .level(win_level),
     .out_valid(east_win_valid),
     .out_data({east_win_inst, east_win_bank, east_win_addr, east_win_data}),
@@ -102,6 +105,7 @@ module smvd_east_copy (
     .scan_en(scan_en),
     .push(org_take),
     .push_data({org_inst, org_addr, org_data}),
+    .room(org_buffer_room),
     .level(org_level),
     .out_valid(east_org_valid),
     .out_data({east_org_inst, east_org_addr, east_org_data}),
@@ -121,23 +125,24 @@ module smvd_east_copy (
     .original_ahead(org_level),
     .window_left(east_win_valid & east_win_ready),
     .original_left(east_org_valid & east_org_ready),
-    .room(dsc_room),
+    .room(dsc_buffer_room),
     .out_valid(east_dsc_valid),
     .out_data({east_dsc_inst, east_dsc_last, east_dsc_data}),
     .out_ready(east_dsc_ready)
   );
 
-  // West readies, for room after this edge. The descriptor ready has no term for the own
-  // store because the host's credits keep it from overfilling.
+  // West readies, for room after this edge. The buffers leave out this edge's east transfers
+  // because the east ready inputs arrive too late to cross the macro. The descriptor ready has no
+  // term for the own store because the host's credits keep it from overfilling.
   always @(posedge clk) begin
     if (!rst_port_n) begin
       win_ready <= 1'b0;
       org_ready <= 1'b0;
       dsc_ready <= 1'b0;
     end else begin
-      win_ready <= ~win_level[1] & win_room & rst_n;
-      org_ready <= ~org_level[1] & org_room & rst_n;
-      dsc_ready <= dsc_room & rst_n;
+      win_ready <= win_buffer_room & win_room & rst_n;
+      org_ready <= org_buffer_room & org_room & rst_n;
+      dsc_ready <= dsc_buffer_room & rst_n;
     end
   end
 

@@ -1,7 +1,7 @@
-// Two-entry east buffer of the descriptor bus. Each entry also holds the number of window and
-// original beats that were ahead of it in their east buffers when it was accepted, counting a
-// beat accepted at the same edge. The counts fall as those beats leave on the east port, and
-// the east valid rises only for a first entry whose counts are both zero.
+// Three-entry east buffer of the descriptor bus. Each entry also holds the number of window and
+// original beats (up to three each) that were ahead of it in their east buffers when it was
+// accepted, counting a beat accepted at the same edge. The counts fall as those beats leave on the
+// east port, and the east valid rises only for a first entry whose counts are both zero.
 module smvd_east_order #(
   parameter WIDTH = 66
 ) (
@@ -23,45 +23,56 @@ module smvd_east_order #(
 
   reg first_full;
   reg second_full;
+  reg third_full;
   reg [WIDTH-1:0] second_data;
+  reg [WIDTH-1:0] third_data;
   reg [1:0] first_window;
   reg [1:0] first_original;
   reg [1:0] second_window;
   reg [1:0] second_original;
+  reg [1:0] third_window;
+  reg [1:0] third_original;
 
   wire first_clk;
   wire second_clk;
+  wire third_clk;
 
-  // Moves at this edge
+  // Entries held once the east beat leaves
   wire pop = out_valid & out_ready;
-  wire shift = pop & second_full;
-  wire to_first = push & (~first_full | (pop & ~second_full));
-  wire to_second = push & ~to_first;
+  wire first_kept = pop ? second_full : first_full;
+  wire second_kept = pop ? third_full : second_full;
+  wire third_kept = ~pop & third_full;
 
-  wire first_full_next = to_first | shift | (first_full & ~pop);
-  wire second_full_next = to_second | (second_full & ~pop);
+  // Moves at this edge. The west ready keeps a push away from a full buffer.
+  wire to_first = push & ~first_kept;
+  wire to_second = push & first_kept & ~second_kept;
+  wire to_third = push & second_kept;
 
-  assign room = ~second_full_next;
+  wire first_full_next = first_kept | push;
+  wire second_full_next = second_kept | to_second | to_third;
+  wire third_full_next = third_kept | to_third;
+
+  // Room for one more after this edge even if no beat leaves east
+  assign room = ~third_full & ~(second_full & push);
 
   // Counts after the beats leaving at this edge
-  wire window_first_step = window_left & (first_window != 2'd0);
-  wire original_first_step = original_left & (first_original != 2'd0);
-  wire window_second_step = window_left & (second_window != 2'd0);
-  wire original_second_step = original_left & (second_original != 2'd0);
-
-  wire [1:0] first_window_left = first_window - {1'b0, window_first_step};
-  wire [1:0] first_original_left = first_original - {1'b0, original_first_step};
-  wire [1:0] second_window_left = second_window - {1'b0, window_second_step};
-  wire [1:0] second_original_left = second_original - {1'b0, original_second_step};
+  wire [1:0] first_window_left = first_window - {1'b0, window_left & (first_window != 2'd0)};
+  wire [1:0] first_original_left = first_original - {1'b0, original_left & (first_original != 2'd0)};
+  wire [1:0] second_window_left = second_window - {1'b0, window_left & (second_window != 2'd0)};
+  wire [1:0] second_original_left = second_original - {1'b0, original_left & (second_original != 2'd0)};
+  wire [1:0] third_window_left = third_window - {1'b0, window_left & (third_window != 2'd0)};
+  wire [1:0] third_original_left = third_original - {1'b0, original_left & (third_original != 2'd0)};
 
   reg [1:0] first_window_next;
   reg [1:0] first_original_next;
+  reg [1:0] second_window_next;
+  reg [1:0] second_original_next;
 
   always @(*) begin
     if (to_first) begin
       first_window_next = window_ahead;
       first_original_next = original_ahead;
-    end else if (shift) begin
+    end else if (pop & second_full) begin
       first_window_next = second_window_left;
       first_original_next = second_original_left;
     end else begin
@@ -70,21 +81,40 @@ module smvd_east_order #(
     end
   end
 
+  always @(*) begin
+    if (to_second) begin
+      second_window_next = window_ahead;
+      second_original_next = original_ahead;
+    end else if (pop & third_full) begin
+      second_window_next = third_window_left;
+      second_original_next = third_original_left;
+    end else begin
+      second_window_next = second_window_left;
+      second_original_next = second_original_left;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       first_full <= 1'b0;
       second_full <= 1'b0;
+      third_full <= 1'b0;
       first_window <= 2'd0;
       first_original <= 2'd0;
       second_window <= 2'd0;
       second_original <= 2'd0;
+      third_window <= 2'd0;
+      third_original <= 2'd0;
     end else begin
       first_full <= first_full_next;
       second_full <= second_full_next;
+      third_full <= third_full_next;
       first_window <= first_window_next;
       first_original <= first_original_next;
-      second_window <= to_second ? window_ahead : second_window_left;
-      second_original <= to_second ? original_ahead : second_original_left;
+      second_window <= second_window_next;
+      second_original <= second_original_next;
+      third_window <= to_third ? window_ahead : third_window_left;
+      third_original <= to_third ? original_ahead : third_original_left;
     end
   end
 
@@ -102,16 +132,23 @@ module smvd_east_order #(
   // Entries
   smvd_clock_gate u_first_gate (
     .clk(clk),
-    .enable(to_first | shift),
+    .enable(to_first | (pop & second_full)),
     .test_enable(scan_en),
     .gated_clk(first_clk)
   );
 
   smvd_clock_gate u_second_gate (
     .clk(clk),
-    .enable(to_second),
+    .enable(to_second | (pop & third_full)),
     .test_enable(scan_en),
     .gated_clk(second_clk)
+  );
+
+  smvd_clock_gate u_third_gate (
+    .clk(clk),
+    .enable(to_third),
+    .test_enable(scan_en),
+    .gated_clk(third_clk)
   );
 
   always @(posedge first_clk) begin
@@ -119,7 +156,11 @@ module smvd_east_order #(
   end
 
   always @(posedge second_clk) begin
-    second_data <= push_data;
+    second_data <= third_full ? third_data : push_data;
+  end
+
+  always @(posedge third_clk) begin
+    third_data <= push_data;
   end
 
 endmodule
