@@ -141,3 +141,42 @@ Second review
      - Only the copy with ``chain_pos`` 0 forwards, and only for addresses with bit 7 set; the end of
        a chain ties ``east_cfg_ack`` low.
      - pair bench (``tb/run_icarus.sh``); bench run ``chain``
+
+After the trial placement
+-------------------------
+
+The trial placement changed the east buffers, and the changed plan was reviewed again in the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - An east ready arrives 650 ps into the cycle at the east edge, and the west ready counted the
+       east transfer of the same edge, so the path crossed the die and missed setup by 64 ps.
+     - serious
+     - Three-entry east buffers; the west ready counts only the held beats and the west push.
+     - placed timing (runs table); bench runs ``backpressure`` and ``workload``
+   * - T2
+     - A descriptor accepted at the edge where the last window beat ahead of it leaves east would
+       wait forever if that beat were counted as still ahead.
+     - minor
+     - The plan states that the count is taken after the edge, without the beat that leaves.
+     - bench run ``backpressure`` (east order check)
+   * - T3
+     - The interface promised a beat per cycle with the east side ready, but a burst of kept original
+       beats fills the original queue while the SRAM is read.
+     - minor
+     - The promise now holds while the own write queues have room.
+     - none needed
+   * - T4
+     - A descriptor beat accepted with a window beat reaches the east port two cycles later, not one.
+     - minor
+     - The interface says so.
+     - bench, east order check

@@ -130,8 +130,8 @@ A west ready is high when, after the current edge, the east buffer of that bus h
 more beat and, for the window and original buses, every own write queue of that bus has room for
 one more beat. The east buffer's room is counted from the beats it held before the edge and the
 beat accepted at the edge, without the beat that leaves east at the same edge, so the ready falls
-when these come to three. With the east side always ready, each bus still takes a beat every cycle,
-except that descriptor beats held back behind window or original beats (see Instance select) can
+when these come to three. With the east side always ready, each bus still takes a beat every cycle while its own write
+queues have room, except that descriptor beats held back behind window or original beats (see Instance select) can
 lower the descriptor ready. Note that the descriptor ready depends only on the east buffer (see
 Credits).
 
@@ -141,7 +141,7 @@ Instance select
 Each beat carries ``*_inst``. A copy keeps a beat whose ``*_inst`` equals its ``chain_pos`` and
 ignores the others for its own use. Every accepted beat, kept or not, is presented on the east port
 in the order of acceptance, with its fields unchanged, one cycle after it was accepted when the east
-buffer is empty. A descriptor beat is presented on the east port only after every window and
+buffer is empty and, for a descriptor beat, no window or original beat is ahead of it. A descriptor beat is presented on the east port only after every window and
 original beat accepted in the same cycle or earlier has left the east port, so the neighbour never
 sees a job ahead of its data.
 

@@ -221,7 +221,8 @@ Pair
 
 Each copy forwards every accepted west beat unchanged to its east port through a three-entry buffer
 per bus. The buffer entry of a descriptor beat holds two small counts (0 to 3), the window and
-original beats that were still ahead of it in their east buffers when it was accepted. Each count
+original beats still held in their east buffers after the edge at which it was accepted, a beat
+leaving east at that edge not counted and a beat accepted at that edge counted. Each count
 falls as those beats leave, and ``east_dsc_valid`` may rise only when both are zero.
 
 The west ready of a bus is computed from the beats its east buffer holds and the beat accepted at
