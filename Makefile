@@ -125,3 +125,4 @@ ci:
 
 clean:
 	rm -rf $(OUT)
+include flow/checks.mk

@@ -231,6 +231,13 @@ edge of the macro (see Timing budgets), so they feed only the east buffers and n
 west readies. The third entry makes up for this pessimism, so a bus keeps one beat per cycle while
 its east side is ready, apart from descriptor beats that the counts hold back.
 
+Inside a buffer the entries are written in place at a write pointer and leave at a read pointer,
+so an entry loads only from the west side. The descriptor counts are kept as thermometer codes,
+and a beat leaving east shifts them by one place. Each east ready only selects between values
+prepared from registers, and it reaches the read pointer, the level, the counts and the east valid
+through a few gates. The east data outputs take the head entry through a select after the
+flip-flops, which their output delay allows.
+
 The register request goes east only from the copy with ``chain_pos`` 0 and only for addresses with
 bit 7 set, so the last copy never forwards and its tied-low ``east_cfg_ack`` cannot hang an access.
 ``clk`` and ``cfg_clk`` reach ``east_clk`` and ``east_cfg_clk`` through buffered paths kept apart from

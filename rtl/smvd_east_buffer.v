@@ -1,8 +1,8 @@
-// Three-entry buffer of one bus towards the east port. The first entry drives the east outputs
-// from its own flip-flops, and the entries behind it take beats that arrive while it is held.
-// Room is judged without the east transfer at this edge, so no east ready input reaches the west
-// ready, and the third entry keeps full throughput. The east valid is cleared by the port reset
-// one edge before the entries empty.
+// Three-entry buffer of one bus towards the east port. A beat is written in place at the write
+// pointer and leaves from the read pointer, so the entries load only from the west side and the
+// east ready reaches nothing but the read pointer, the level and the east valid. Room is judged
+// without the east transfer at this edge, so no east ready input reaches the west ready, and the
+// third entry keeps full throughput.
 module smvd_east_buffer #(
   parameter WIDTH = 8
 ) (
@@ -13,15 +13,15 @@ module smvd_east_buffer #(
   input push,
   input [WIDTH-1:0] push_data,
   output room,
-  output [1:0] level,
+  output reg [1:0] level,
   output reg out_valid,
-  output reg [WIDTH-1:0] out_data,
+  output [WIDTH-1:0] out_data,
   input out_ready
 );
 
-  reg first_full;
-  reg second_full;
-  reg third_full;
+  reg [2:0] write_select;
+  reg [2:0] read_select;
+  reg [WIDTH-1:0] first_data;
   reg [WIDTH-1:0] second_data;
   reg [WIDTH-1:0] third_data;
 
@@ -29,80 +29,73 @@ module smvd_east_buffer #(
   wire second_clk;
   wire third_clk;
 
-  // Entries held once the east beat leaves
+  // Level after this edge. The east transfer only selects between two precomputed values,
+  // because the east ready arrives late in the cycle.
   wire pop = out_valid & out_ready;
-  wire first_kept = pop ? second_full : first_full;
-  wire second_kept = pop ? third_full : second_full;
-  wire third_kept = ~pop & third_full;
-
-  // Moves at this edge. The west ready keeps a push away from a full buffer.
-  wire to_first = push & ~first_kept;
-  wire to_second = push & first_kept & ~second_kept;
-  wire to_third = push & second_kept;
-
-  wire first_full_next = first_kept | push;
-  wire second_full_next = second_kept | to_second | to_third;
-  wire third_full_next = third_kept | to_third;
+  wire [1:0] level_pushed = level + {1'b0, push};
+  wire [1:0] level_popped = level_pushed - 2'd1;
 
   // Room for one more after this edge even if no beat leaves east
-  assign room = ~third_full & ~(second_full & push);
-
-  // Beats held after this edge
-  assign level = {second_full_next, (first_full_next & ~second_full_next) | third_full_next};
+  assign room = ~(level[1] & (level[0] | push));
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      first_full <= 1'b0;
-      second_full <= 1'b0;
-      third_full <= 1'b0;
+      level <= 2'd0;
+      write_select <= 3'b001;
+      read_select <= 3'b001;
     end else begin
-      first_full <= first_full_next;
-      second_full <= second_full_next;
-      third_full <= third_full_next;
+      level <= pop ? level_popped : level_pushed;
+      write_select <= push ? {write_select[1:0], write_select[2]} : write_select;
+      read_select <= pop ? {read_select[1:0], read_select[2]} : read_select;
     end
   end
 
-  // East valid. The entries stay empty until the logic has left reset, so the valid needs
-  // no rst_n term of its own.
+  // East valid. The level stays zero until the logic has left reset, so the valid needs no
+  // rst_n term of its own.
   always @(posedge clk) begin
     if (!rst_port_n)
       out_valid <= 1'b0;
     else
-      out_valid <= first_full_next;
+      out_valid <= pop ? level_pushed[1] : (level_pushed != 2'd0);
   end
 
   // Entries
   smvd_clock_gate u_first_gate (
     .clk(clk),
-    .enable(to_first | (pop & second_full)),
+    .enable(push & write_select[0]),
     .test_enable(scan_en),
     .gated_clk(first_clk)
   );
 
   smvd_clock_gate u_second_gate (
     .clk(clk),
-    .enable(to_second | (pop & third_full)),
+    .enable(push & write_select[1]),
     .test_enable(scan_en),
     .gated_clk(second_clk)
   );
 
   smvd_clock_gate u_third_gate (
     .clk(clk),
-    .enable(to_third),
+    .enable(push & write_select[2]),
     .test_enable(scan_en),
     .gated_clk(third_clk)
   );
 
   always @(posedge first_clk) begin
-    out_data <= second_full ? second_data : push_data;
+    first_data <= push_data;
   end
 
   always @(posedge second_clk) begin
-    second_data <= third_full ? third_data : push_data;
+    second_data <= push_data;
   end
 
   always @(posedge third_clk) begin
     third_data <= push_data;
   end
+
+  // Head entry. The east data outputs have enough output delay for this select.
+  assign out_data = ({WIDTH{read_select[0]}} & first_data)
+                  | ({WIDTH{read_select[1]}} & second_data)
+                  | ({WIDTH{read_select[2]}} & third_data);
 
 endmodule

@@ -1,0 +1,36 @@
+# One corner in this session, with parasitics from the layout
+set thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 2}]
+set_thread_count $thread_count
+set corner $::env(CHECK_CORNER)
+if {$corner ni {ss ff}} {
+  error "unknown corner $corner"
+}
+read_db $::env(CHECK_DB)
+
+# The SRAMs have a typical view only, which serves both corners
+set libraries [expr {$corner eq "ss" ? $::env(SS_LIBS) : $::env(FF_LIBS)}]
+foreach library [concat $libraries $::env(MACRO_LIBS)] {
+  read_liberty $library
+}
+read_sdc $::env(CHECK_SDC)
+
+# Extracted parasitics on a routed layout, else the placement estimate
+set routed 1
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+    set routed 0
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set parasitics extracted
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, since the layout is not routed"
+}
+
+# Nominal clock arrivals: propagated, without the timing derates
+set_propagated_clock [all_clocks]
+unset_timing_derate

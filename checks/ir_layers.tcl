@@ -1,0 +1,197 @@
+# Static IR drop by layer group against the design budget
+set thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 2}]
+set_thread_count $thread_count
+set out $::env(CHECK_OUT)
+file mkdir $out
+
+proc fail {message} {
+  puts "ir_layers: $message"
+  puts "CHECK ir_total - 2.00 FAIL"
+  exit 1
+}
+
+# Budget in percent of the supply: M9 to M7, M6 to M4, rails, SRAM pins (the first two groups
+# together) and total
+set budget {upper 1.00 middle 0.75 rails 0.25 sram 1.75 total 2.00}
+set supply 0.7
+
+# A fault run may tighten the M9 to M7 budget, never loosen it
+if {[info exists ::env(IR_UPPER_LIMIT)]} {
+  dict set budget upper [expr {min([dict get $budget upper], $::env(IR_UPPER_LIMIT))}]
+}
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+foreach library [concat $::env(TT_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $library
+}
+read_sdc $::env(CHECK_SDC)
+
+# Parasitics for the switching power
+set routed 1
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+    set routed 0
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  puts "ir_layers: estimate, the layout is not routed and wire loads come from placement"
+}
+set_propagated_clock [all_clocks]
+
+# Cell power from the sign-off power run, else vectorless
+if {[file readable $::env(SIGNOFF_POWER)]} {
+  set file [open $::env(SIGNOFF_POWER)]
+  if {[gets $file] ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    fail "unexpected header in $::env(SIGNOFF_POWER)"
+  }
+  set count 0
+  while {[gets $file line] >= 0} {
+    lassign [split $line "\t"] name cell internal switching leakage total
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string is double -strict $total]} {
+      fail "unparsed line of $::env(SIGNOFF_POWER): $line"
+    }
+    set_pdnsim_inst_power -inst $name -power $total
+    dict set power $name $total
+    incr count
+  }
+  close $file
+  puts "ir_layers: power of $count instances from $::env(SIGNOFF_POWER)"
+} else {
+  puts "ir_layers: estimate, no sign-off power run, so cell power is vectorless at TT with the timer's default activity"
+}
+
+# SRAMs draw their Liberty power and the power that the specification assumes on top
+set macro_power {fakeram_256x128 0.006 fakeram7_64x256 0.004}
+set sram_names {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power $master]} {
+    set name [$inst getName]
+    if {[info exists power] && [dict exists $power $name]} {
+      set own [dict get $power $name]
+    } else {
+      set own [lindex [sta::instance_power [get_cells $name] [sta::cmd_scene]] 3]
+    }
+    set_pdnsim_inst_power -inst $name -power [expr {$own + [dict get $macro_power $master]}]
+    lappend sram_names $name
+  }
+}
+if {[llength $sram_names] != 5} {
+  fail "found [llength $sram_names] SRAMs, not 5"
+}
+
+# Feed points of the sign-off configuration, each on an M9 strap of its net
+if {[catch {exec python3 checks/feed_points.py $::env(SIGNOFF_CONFIG)} listing]} {
+  fail $listing
+}
+set dbu [$block getDbUnitsPerMicron]
+set sources {VDD {} VSS {}}
+foreach line [split $listing "\n"] {
+  if {![regexp {^(\w+) (\w+) ([-\d.]+) ([-\d.]+)$} $line -> net layer x y] || $layer ne "M9" || ![dict exists $sources $net]} {
+    fail "feed point '$line' is not on the M9 straps of VDD or VSS"
+  }
+  set on_strap 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer &&
+          [$box xMin] <= $x * $dbu && $x * $dbu <= [$box xMax] && [$box yMin] <= $y * $dbu && $y * $dbu <= [$box yMax]} {
+        set on_strap 1
+      }
+    }
+  }
+  if {!$on_strap} {
+    fail "feed point '$line' lies on no $layer wire of $net in $::env(CHECK_DB)"
+  }
+  dict lappend sources $net [list $x $y]
+}
+
+# Layer groups
+# A group is made ideal by giving its layers and the vias up to them a micro-ohm per micron.
+# Drops with the rails ideal, and with everything below M7 ideal, split the total into the
+# rails, M6 to M4 and M9 to M7; each via counts with the layer on its top.
+proc set_resistances {ideal} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  foreach layer $ideal {
+    if {[string match M* $layer]} {
+      set_layer_rc -layer $layer -resistance 1e-6 -capacitance 1e-10
+    } else {
+      set_layer_rc -via $layer -resistance 1e-6
+    }
+  }
+}
+
+proc worst_drops {net file} {
+  global supply sram_names
+  set channel [open $file]
+  if {[gets $channel] ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
+    fail "unexpected header in $file"
+  }
+  set cells 0.0
+  set srams 0.0
+  set count 0
+  while {[gets $channel line] >= 0} {
+    lassign [split $line ,] inst terminal layer x y voltage
+    if {![string is double -strict $voltage]} {
+      fail "unparsed line of $file: $line"
+    }
+    set drop [expr {100.0 * ($net eq "VDD" ? $supply - $voltage : $voltage) / $supply}]
+    if {$inst in $sram_names} {
+      set srams [expr {max($srams, $drop)}]
+    } else {
+      set cells [expr {max($cells, $drop)}]
+    }
+    incr count
+  }
+  close $channel
+  if {$count < 1000} {
+    fail "only $count nodes in $file"
+  }
+  return [list $cells $srams]
+}
+
+set failures 0
+foreach net {VDD VSS} {
+  if {[llength [dict get $sources $net]] == 0} {
+    fail "no feed points of $net in $::env(SIGNOFF_CONFIG)"
+  }
+  set vsrc $out/$net.vsrc
+  set channel [open $vsrc w]
+  foreach point [dict get $sources $net] {
+    puts $channel "[lindex $point 0], [lindex $point 1], 0.1, [expr {$net eq "VDD" ? $supply : 0}]"
+  }
+  close $channel
+
+  set drops {}
+  foreach {step ideal} {
+    all {}
+    above_rails {M1 M2 M3 V1 V2}
+    upper {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5}
+  } {
+    set_resistances $ideal
+    analyze_power_grid -net $net -vsrc $vsrc -voltage_file $out/$net.$step.csv
+    dict set drops $step [worst_drops $net $out/$net.$step.csv]
+  }
+  lassign [dict get $drops all] total sram
+  set above_rails [lindex [dict get $drops above_rails] 0]
+  set upper [lindex [dict get $drops upper] 0]
+  set figures [dict create upper $upper middle [expr {$above_rails - $upper}] rails [expr {$total - $above_rails}] \
+    sram $sram total $total]
+  puts [format "ir_layers: %s worst drop %.3f%% of %.2f V at the cells and %.3f%% at the SRAM pins" $net $total $supply $sram]
+  foreach group {upper middle rails sram total} {
+    set value [dict get $figures $group]
+    set limit [dict get $budget $group]
+    set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
+    puts [format "CHECK ir_%s_%s %.3f %.3f %s" $group $net $value $limit $verdict]
+    incr failures [expr {$verdict ne "PASS"}]
+  }
+}
+exit [expr {$failures > 0}]
