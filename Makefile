@@ -20,7 +20,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_
 # OpenROAD writes each stage's log under logs/, and the console shows its end only on failure
 openroad = openroad -no_init -exit -log $(OUT)/logs/$(1).log $(2) > /dev/null || { tail -40 $(OUT)/logs/$(1).log; exit 1; }
 
-.PHONY: all synth floorplan pdn scan global_place stitch place picture ci check-floorplan check-floorplan-fault power-sources clean FORCE
+.PHONY: all synth floorplan pdn scan global_place stitch place picture ci check-floorplan check-floorplan-fault power-sources ci-function ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -117,10 +117,16 @@ picture: runs/placement.png
 runs/placement.png: $(OUT)/placed.odb
 	klayout -zz -r flow/picture.py -rd def_file=$(OUT)/placed.def -rd png_file=$@ -rd width=1600
 
+# CI: the function checks and the flow to placement run side by side
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff-ci
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j 4 --out build/signoff-ci
+
+ci-flow:
 	$(MAKE) place
-	signoff run $(SIGNOFF) --early $(OUT)/placed.odb --out build/signoff-ci-early
+	signoff run $(SIGNOFF) --early $(OUT)/placed.odb -j 4 --out build/signoff-ci-early
 	$(MAKE) check-floorplan check-floorplan-fault
 
 clean:

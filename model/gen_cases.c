@@ -11,6 +11,7 @@
 #define MAX_JOBS 32
 #define LATTICE 40
 #define ORIGIN 64
+#define LANES 4
 
 enum texture_mode {
     TEXTURE_PLANE,
@@ -687,21 +688,66 @@ static void make_random(void)
     }
 }
 
+/* Candidates whose lane group 1 starts in the word after group 0's, so one bank is read twice per row */
+static int worst_aligned(const struct smvd_descriptor *descriptor, int list)
+{
+    int count = 0;
+    int k;
+    int s;
+
+    for (k = 0; k < descriptor->count; k++) {
+        int q = list == 0 ? descriptor->frac_x[0] + descriptor->dx[k] : descriptor->frac_x[1] - descriptor->dx[k];
+        int ix = (int)smvd_floor_shift(q, 2);
+
+        for (s = 0; s < descriptor->subblocks; s++) {
+            int sx = descriptor->width == 16 ? 8 * (s % 2) : 0;
+            int column = 4 + sx + ix;
+
+            if ((column + LANES) / SMVD_WORD_SAMPLES != column / SMVD_WORD_SAMPLES)
+                count++;
+        }
+    }
+    return count;
+}
+
+/*
+ * Every offset puts list 0 at ix = 4, where the 8-wide unit's group 0 starts
+ * at column 8. The units are 8 wide because a 16-wide unit can have only half
+ * of its sub-blocks at the worst alignment on a list. List 1 then sits at ix of
+ * -4 or -3 and is never at the worst alignment.
+ */
 static void make_workload(void)
 {
     int j;
+    int k;
 
     begin_set("workload", 4, 0x3041u);
     for (j = 0; j < 8; j++) {
-        start_plan(j, j % 2 ? 2 : 3, 8);
+        start_plan(j, 2, 8);
         random_phases();
-        random_offsets();
+        plan.frac_x[0] = random_range(1, 3);
+        for (k = 0; k < plan.count; k++) {
+            plan.dx[k] = random_range(16 - plan.frac_x[0], 16);
+            plan.dy[k] = random_range(-16, 16);
+        }
         plan.lambda = (uint32_t)random_range(0, 3 << 16);
         plan.mvd_x = random_range(-30, 30);
         plan.mvd_y = random_range(-30, 30);
         set.target[j] = pick_target(0);
         fill_texture(TEXTURE_PLANE, random_range(100, 350), 4, 4, set.target[j]);
         add_job();
+    }
+
+    for (j = 0; j < set.jobs; j++) {
+        const struct smvd_descriptor *descriptor = &set.outcome[j].descriptor;
+        int candidates = descriptor->subblocks * descriptor->count;
+        int list0 = worst_aligned(descriptor, 0);
+        int list1 = worst_aligned(descriptor, 1);
+
+        printf("workload  job %d: %2d and %2d of %2d candidates at the worst alignment on list 0 and list 1\n",
+               j, list0, list1, candidates);
+        if (4 * list0 < 3 * candidates)
+            fail("list 0 is at the worst alignment on under 75% of a job's candidates");
     }
 }
 

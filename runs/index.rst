@@ -42,3 +42,14 @@ placement parasitics, so they are estimates. Overflow and DRC figures need routi
      - 56,876
      - 7,549 (synthesis)
      - ``east-buffers.rst``
+   * - east-read-pointer
+     - fa5db25
+     - placement
+     - -31.1
+     - -212.4
+     - -71.2 (not repaired)
+     - not run
+     - not run
+     - 56,665
+     - 7,540 (synthesis)
+     - ``east-read-pointer.rst``
