@@ -106,7 +106,7 @@ check-floorplan: $(OUT)/placed.odb
 
 # The same check on a copy with one east pin moved off its west twin's track must fail
 check-floorplan-fault: $(OUT)/placed.odb
-	CHECK_INPUT=$(OUT)/moved_pin.def $(call openroad,moved_pin,tests/cases/moved_pin/make_moved_pin.tcl)
+	MOVE_INPUT=$(OUT)/placed.odb MOVE_OUTPUT=$(OUT)/moved_pin.def $(call openroad,moved_pin,tests/cases/moved_pin/make_moved_pin.tcl)
 	if CHECK_INPUT=$(OUT)/moved_pin.def openroad -no_init -exit -log $(OUT)/logs/check_moved_pin.log flow/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a moved east pin"; exit 1; fi
 	grep "off the track of" $(OUT)/logs/check_moved_pin.log

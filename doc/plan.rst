@@ -373,3 +373,55 @@ we design to 2% (1% for M9 to M7, 0.75% for M6 to M4 and the SRAM pins, 0.25% fo
 keep 1% for the chip grid ahead of the macro. Sign-off feeds each rail at the ends of its M9 straps
 on the macro's edge, which assumes no bump over the macro. The drop analysis assumes 6 mW per
 256x128 macro and 4 mW per 64x256 macro.
+
+Verification
+------------
+
+The C model in ``model/`` implements the interface's computation and writes the job vectors in
+``tests/cases/`` (``make -C model cases``). The top-level bench (``tb/smvd_tb.sv``) was written from
+the interface page alone. It plays the encoder on the west, the register host on ``cfg_clk`` and the
+neighbour copy on the east, compares every result with the model's, and asserts every job's latency
+against ``T (S N + 1) + 16``. Every accepted west beat is checked on the east port, in order and
+unchanged, and no descriptor beat may appear there before the window and original beats accepted
+with it or before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``sizes``
+     - every size, every phase on both lists, offsets of -16 and +16
+   * - ``ties``
+     - equal least costs (the earlier index wins), N = 1 and N = 32
+   * - ``random``
+     - random jobs
+   * - ``backpressure``
+     - random stalls on every west port, ``res_ready`` and the east readies
+   * - ``reuse``
+     - a fifth load into slot 0; the write fence at the worst alignment behind a running job
+   * - ``chain``
+     - ``chain_pos`` 1, kept and forwarded beats, the register forward rule
+   * - ``core_reset``, ``cfg_reset``
+     - each reset alone in mid-traffic with valid high, an access in the first cycle after release
+   * - ``regs``
+     - the register map, malformed descriptors, a descriptor beyond the credit
+   * - ``workload``
+     - jobs of S N = 16 at the worst alignment with the next windows loading; prints
+       ``FIGURE candidate_cycles`` and ``FIGURE lanes`` and gives the activity for power
+
+``tb/run_icarus.sh`` runs two abutted copies with the end-of-chain ties, and a four-state run in
+which no handshake output is unknown after reset.
+
+Known weaknesses of the bench:
+
+* The write fence cannot be seen at the ports. A job issues at least three cycles after its last
+  descriptor beat and at a slot boundary, and the banks are idle in the last two cycles of every
+  slot, so two-entry queues always drain before the first read. A copy of the RTL without the fence
+  passes every run.
+* The forced read on the first command of a candidate (``cmd_first``) never changes a result: the
+  last word read by one candidate and the first word read by the next are always at different
+  addresses, so a mutant that inverts it survives.
+* The 15-cycle idle of the core side of the status handshake after a core reset protects against
+  an acknowledge still in flight, which a zero-delay simulation with these clock ratios does not
+  produce, so a mutant that removes it survives.

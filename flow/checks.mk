@@ -131,7 +131,7 @@ fault-utilization:
 
 fault-pin-edges:
 	@mkdir -p $(FAULTS)
-	CHECK_DB=$(CHECK_DB) FAULT_DB=$(FAULTS)/moved_pin.odb $(CHECK_TCL) checks/faults/moved_pin.tcl > $(FAULTS)/moved_pin.log 2>&1
+	MOVE_INPUT=$(CHECK_DB) MOVE_OUTPUT=$(FAULTS)/moved_pin.odb $(CHECK_TCL) tests/cases/moved_pin/make_moved_pin.tcl > $(FAULTS)/moved_pin.log 2>&1
 	$(call expect_fail,pin_edges,CHECK_DB=$(FAULTS)/moved_pin.odb INTERFACE_DOC=$(INTERFACE_DOC) $(CHECK_TCL) checks/pin_edges.tcl,^CHECK east_tracks 1 0 FAIL$$)
 
 fault-forward-delay:

@@ -1,5 +1,5 @@
-# Placed design with one east pin moved a track off its west twin, for the floorplan check
-read_db $::env(OUT)/placed.odb
+# A layout with one east pin moved a track off its west twin, for the pin checks
+read_db $::env(MOVE_INPUT)
 
 set bterm [[ord::get_db_block] findBTerm "east_win_data\[5\]"]
 set pin [lindex [$bterm getBPins] 0]
@@ -10,4 +10,8 @@ set moved [list [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$b
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer {*}$moved
 
-write_def $::env(CHECK_INPUT)
+if {[string match *.def $::env(MOVE_OUTPUT)]} {
+  write_def $::env(MOVE_OUTPUT)
+} else {
+  write_db $::env(MOVE_OUTPUT)
+}
