@@ -160,6 +160,12 @@
     background_registers = 1'b1;
     request_jobs(order, 1'b1, 1'b1);
     wait_jobs();
+
+    // Every offset index wins in both store entries
+    load_set("winners");
+    all_jobs(order);
+    request_jobs(order, 1'b1, 1'b1);
+    wait_jobs();
   endtask
 
   task automatic run_backpressure();
