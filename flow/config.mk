@@ -52,7 +52,7 @@ TAP_CELL         = TAPCELL_ASAP7_75t_L
 TAP_DISTANCE     = 25
 
 # Power grid
-M7_STRAP_PITCH   = 10.8
+M7_STRAP_PITCH   = 5.4
 M89_STRAP_WIDTH  = 1.6
 
 # Scan

@@ -17,8 +17,14 @@ set half [expr {$pitch / 2}]
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# VDD and VSS stripes alternate evenly. The rails meet an M5 stripe of their net every 2.7 um,
+# and the M5 stripes meet an M6 stripe every 2.7 um, so that few cells draw through a long rail
+# or a single via stack.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 1.134 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 1.19 -pitch 2.7 -offset 0.513
+
+# The supply enters only at the north and south ends of the M9 straps, so the vertical M7 straps
+# share the current from the edges to the middle of the macro with M9.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$half - 0.544}] \
   -pitch $::env(M7_STRAP_PITCH) -offset [expr {2.7 - 0.272}]
 add_pdn_stripe -grid core -layer M8 -width $strap -spacing [expr {$half - $strap}] -pitch $pitch \
@@ -38,7 +44,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # stripes of the core grid.
 define_pdn_grid -name sram -voltage_domains Core -macro -cells {fakeram_256x128 fakeram7_64x256} \
   -halo "$::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)"
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.555 -pitch 1.35 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
