@@ -53,3 +53,14 @@ placement parasitics, so they are estimates. Overflow and DRC figures need routi
      - 56,665
      - 7,540 (synthesis)
      - ``east-read-pointer.rst``
+   * - power-grid
+     - 6d93d37
+     - power grid on the placement of fa5db25
+     - not rerun
+     - not rerun
+     - not rerun
+     - none at global route
+     - not run
+     - 56,665
+     - 7,540 (synthesis)
+     - ``power-grid.rst``

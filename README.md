@@ -25,7 +25,7 @@ sign-off run are still open, and every open item stands in `signoff/pending`.
 | Latency | (128/L)(S N + 1) + 16 cycles | asserted on every job of every bench run, at least 19 cycles to spare | bench (fa5db25) |
 | Bit-exact results | against the C model | all ten bench runs pass | bench (fa5db25) |
 | Clock insertion and skew | at most 350 ps and 80 ps | not measured on a final tree | open |
-| Static IR drop | within 3% per rail (2% designed) | not measured at sign-off; an estimate on the placed grid reads 4.1% on VDD and 4.5% on VSS | open |
+| Static IR drop | within 3% per rail (2% designed) | not measured at sign-off; an estimate on the placed grid (vectorless TT power) reads 2.93% on VDD and 2.76% on VSS | estimate, placement of fa5db25 with the grid of 6d93d37 |
 | Pins | east pins on their west twins' tracks and layers | 458 pairs matched (`make check-floorplan`) | east-read-pointer (fa5db25) |
 | Scan | eight `clk` chains within one flip-flop, one `cfg_clk` chain | 8 x 1,246 or 1,247 and 136 | east-read-pointer (fa5db25) |
 
