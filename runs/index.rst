@@ -64,3 +64,14 @@ placement parasitics, so they are estimates. Overflow and DRC figures need routi
      - 56,665
      - 7,540 (synthesis)
      - ``power-grid.rst``
+   * - cts-trial
+     - 41eeca7 (placement), flow at the time of the record
+     - clock tree
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 73,419 with taps
+     - not recorded
+     - ``cts-trial.rst``
