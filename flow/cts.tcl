@@ -54,12 +54,16 @@ proc channel_spots {port x_end} {
 # Forwarded clocks
 # Each clock reaches its east port through a chain of its own buffers, one beside the pin and one
 # in each logic region between the SRAMs. The chain ends in the synthesized feedthrough and the
-# port buffer.
+# port buffer, both of the trunk's size.
 proc forward_chain {port} {
   set net [[$::block findBTerm $port] getNet]
-  set feedthrough [driver_of [[[driver_of [[$::block findBTerm east_$port] getNet]] findITerm A] getNet]]
+  set port_buffer [driver_of [[$::block findBTerm east_$port] getNet]]
+  set feedthrough [driver_of [[$port_buffer findITerm A] getNet]]
   if {[[[$feedthrough findITerm A] getNet] getName] ne [$net getName]} {
     error "the forward path of $port has more than two cells"
+  }
+  foreach inst [list $port_buffer $feedthrough] {
+    $inst swapMaster [[ord::get_db] findMaster $::trunk_buffer]
   }
   set y [lindex [pin_location $port] 1]
   set die [$::block getDieArea]
@@ -103,41 +107,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Branch roots at the die centre
-# The clock gates and the registers get separate branches from the centre, so that the gates sit
-# near the top of the tree and their subtrees can be balanced against the register tree.
-set die [$block getDieArea]
-set centre [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]]
-set gate_pins {}
-set register_pins {}
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    lappend gate_pins $iterm
-  } else {
-    lappend register_pins $iterm
-  }
-}
-set branches {}
-foreach {name pins} [list gates $gate_pins registers $register_pins] {
-  set inserted [insert_buffer -buffer_cell $trunk_buffer -net clk -load_pins [pin_names $pins] \
-    -location $centre -buffer_name clk_$name -net_name clk_$name]
-  set branch($name) [sta::sta_to_db_inst $inserted]
-  lappend branches [[$branch($name) findITerm Y] getNet]
-}
-
 # Trunks
-# clk runs from its west pin to the centre, and cfg_clk to the middle of its registers, which sit
-# by the register port logic. Each has a buffer beside the pin and one in each channel on the way.
+# clk runs from its west pin to the die centre, and cfg_clk to the middle of its registers, which
+# sit by the register port logic. Each has a buffer beside the pin and one in each channel on the
+# way, and the tree's root buffer stands at the end.
 proc trunk {port end} {
   set net [[$::block findBTerm $port] getNet]
   set y [lindex [pin_location $port] 1]
   set loads [pin_names [$net getITerms]]
+  set root ""
   foreach x [lreverse [channel_spots $port [lindex $end 0]]] {
     set inserted [insert_buffer -buffer_cell $::trunk_buffer -net [$net getName] -load_pins $loads \
       -location [list $x $y] -buffer_name ${port}_trunk -net_name ${port}_trunk]
     set loads [list [get_full_name $inserted]/A]
+    if {$root eq ""} {
+      set root [[[sta::sta_to_db_inst $inserted] findITerm Y] getNet]
+    }
   }
-  return [[[sta::sta_to_db_inst $inserted] findITerm Y] getNet]
+  return $root
 }
 proc sink_centre {net} {
   set x 0.0
@@ -151,115 +138,204 @@ proc sink_centre {net} {
   }
   return [list [expr {$x / $count / $::dbu}] [expr {$y / $count / $::dbu}]]
 }
-trunk clk $centre
-set register_clock_root [trunk cfg_clk [sink_centre [[$block findBTerm cfg_clk] getNet]]]
+set die [$block getDieArea]
+set centre [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]]
+set roots [list [trunk clk $centre] [trunk cfg_clk [sink_centre [[$block findBTerm cfg_clk] getNet]]]]
 
 # Trees
-# Only the listed nets get a tree: both branches, every gated net and the register port clock.
-set tree_nets [concat $branches [lmap gate $gates {[$gate findITerm GCLK] getNet}] [list $register_clock_root]]
-clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root_buf $tree_buffer \
+# The tree builder gives the clock gates a tree of their own and delays the register tree to match
+# their subtrees. Its dummy loads are left out: it picks an inverter for them that it then cannot
+# find in the database (CTS-0118).
+clock_tree_synthesis -root_buf $tree_buffer \
   -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -dont_use_dummy_load -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+  -dont_use_dummy_load -repair_clock_nets
+set_propagated_clock [all_clocks]
 
-# SRAMs on the nearest register leaf
-# A leaf is a tree buffer on the register branch that drives flip-flops.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] || [clock_source [[$inst findITerm A] getNet]] ne "clk"} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  set on_registers 0
-  set ancestor $inst
-  while {[string match BUF* [[$ancestor getMaster] getName]]} {
-    set input [[$ancestor findITerm A] getNet]
-    if {$ancestor eq $branch(registers) || [llength [$input getBTerms]]} {
-      set on_registers [expr {$ancestor eq $branch(registers)}]
-      break
-    }
-    set ancestor [driver_of $input]
-  }
-  foreach iterm [$net getITerms] {
-    if {$on_registers && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves $inst
-      break
+# Register tree nets of a clock, with the leaves that drive flip-flops
+proc tree_nets {root} {
+  set nets [list $root]
+  set leaves {}
+  for {set k 0} {$k < [llength $nets]} {incr k} {
+    set net [lindex $nets $k]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$iterm isInputSignal] && [string match SDFH* [[$inst getMaster] getName]]} {
+        if {[lindex $leaves end] ne $net} {
+          lappend leaves $net
+        }
+      }
     }
   }
+  return [list $nets $leaves]
 }
-foreach iterm $srams {
+proc nearest {iterm nets} {
   lassign [$iterm getAvgXY] found px py
   set best ""
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] lx ly
-    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  foreach net $nets {
+    foreach load [$net getITerms] {
+      lassign [$load getAvgXY] found lx ly
+      set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
   }
-  $iterm connect [[$best findITerm Y] getNet]
+  return $best
 }
 
-# Branch balance
-# The tree builder balances neither the two branches nor the gated subtrees against each other.
-# Delay buffers go in front of the register branch root and of each clock gate until the mean
-# clock arrival of every group of flip-flops is within half a buffer delay of the latest group's.
-set_propagated_clock [all_clocks]
-proc group_arrivals {} {
+proc mean_arrival {pins} {
+  return [lindex [summary [lmap pin $pins {clock_arrival $pin ss}]] 1]
+}
+
+proc update_arrivals {} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set groups {}
-  foreach pin [clock_sinks clk] {
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {[$db_pin getInst] in $::srams_instances} {
+}
+
+# Slow leaves
+# The tree builder clusters no sinks of a small clock and leaves some leaves of every tree
+# spread wide, with clock-pin slews far over the limit. Such a leaf's flip-flops are split along x
+# into groups of a few, each behind a buffer of its own at the group's middle.
+proc split_leaves {limit size} {
+  update_arrivals
+  set split 0
+  foreach net [[ord::get_db_block] getNets] {
+    set sinks {}
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set pin [get_pins [[$iterm getInst] getName]/CLK]
+        lappend sinks [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] [get_full_name $pin]]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+    if {$slew <= $limit || [llength $sinks] < 2} {
       continue
     }
-    set group registers
-    set net [$db_pin getNet]
-    while {[llength [$net getBTerms]] == 0} {
-      set driver [driver_of $net]
-      if {[string match ICG* [[$driver getMaster] getName]]} {
-        set group [$driver getName]
-        break
-      }
-      set net [[$driver findITerm A] getNet]
+    set driver [driver_of $net]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
     }
-    dict lappend groups $group [clock_arrival $pin ss]
+    set sinks [lsort -integer -index 0 $sinks]
+    set groups [expr {int(ceil(double([llength $sinks]) / $size))}]
+    set per_group [expr {int(ceil(double([llength $sinks]) / $groups))}]
+    for {set k 0} {$k < [llength $sinks]} {incr k $per_group} {
+      set group [lrange $sinks $k [expr {$k + $per_group - 1}]]
+      set x 0.0
+      set y 0.0
+      foreach sink $group {
+        set x [expr {$x + [lindex $sink 0]}]
+        set y [expr {$y + [lindex $sink 1]}]
+      }
+      set location [list [expr {$x / [llength $group] / $::dbu}] [expr {$y / [llength $group] / $::dbu}]]
+      insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] \
+        -load_pins [lmap sink $group {lindex $sink 2}] -location $location -buffer_name clk_split -net_name clk_split
+    }
+    incr split
   }
-  return [dict map {group arrivals} $groups {lindex [summary $arrivals] 1}]
+  puts "$split slow leaves split"
 }
-set srams_instances [lmap iterm $srams {$iterm getInst}]
+split_leaves $::env(CTS_LEAF_SLEW_PS) $::env(CTS_LEAF_SINKS)
+
+# SRAMs on the register tree
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the input of the
+# nearest register leaf, so that the long way to the pin does not slow that leaf's flip-flops.
+lassign [tree_nets [lindex $roots 0]] clock_nets clock_leaves
+update_arrivals
+foreach iterm $srams {
+  set leaf [driver_of [nearest $iterm $clock_leaves]]
+  set input [[$leaf findITerm A] getNet]
+  $iterm connect $input
+  lassign [$iterm getAvgXY] found px py
+  set pin [[$iterm getInst] getName]/clk
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell [[$leaf getMaster] getName] -net [$input getName] -load_pins [list $pin] \
+    -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] -buffer_name clk_sram -net_name clk_sram
+}
+
+proc gate_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend sinks [get_pins [$inst getName]/CLK]
+      } else {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+proc leaf_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+# Balance
+# The tree builder leaves the register leaves and the gated subtrees up to 110 ps apart. Groups are
+# the flip-flops of each register leaf and of each clock gate, and delay buffers go in front of
+# every group whose mean arrival is early against the latest group's, one per step.
+proc groups {leaves gates} {
+  set groups {}
+  foreach net $leaves {
+    lappend groups [list [[driver_of $net] getName]/A [leaf_sinks $net]]
+  }
+  foreach gate $gates {
+    lappend groups [list [$gate getName]/CLK [gate_sinks $gate]]
+  }
+  return $groups
+}
+proc balance {leaves gates} {
+  set target ""
+  for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+    update_arrivals
+    set means {}
+    foreach group [groups $leaves $gates] {
+      lassign $group input pins
+      lappend means $input [mean_arrival $pins]
+    }
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    set added 0
+    dict for {input mean} $means {
+      set count [expr {int(floor(($target - $mean) / $::step + 0.3))}]
+      set load $input
+      set location [lmap value [[[sta::sta_to_db_pin [get_pins $input]] getInst] getLocation] {expr {double($value) / $::dbu}}]
+      for {set k 0} {$k < $count} {incr k} {
+        set net [[[sta::sta_to_db_pin [get_pins $load]] getNet] getName]
+        set inserted [insert_buffer -buffer_cell $::delay_buffer -net $net -load_pins [list $load] \
+          -location $location -buffer_name clk_delay -net_name clk_delay]
+        set load [get_full_name $inserted]/A
+        incr added
+      }
+    }
+    puts "balance round $round: target [format %.1f $target] ps, $added delay buffers"
+    if {$added == 0} {
+      break
+    }
+  }
+}
 set delay_buffer $::env(CTS_DELAY_BUFFER)
 set step $::env(CTS_DELAY_STEP_PS)
-for {set round 0} {$round < 3} {incr round} {
-  set means [group_arrivals]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  set added 0
-  dict for {group mean} $means {
-    set count [expr {int(round(($target - $mean) / $step))}]
-    if {$count == 0} {
-      continue
-    }
-    if {$group eq "registers"} {
-      set load [list [$branch(registers) getName]/A]
-      set location $centre
-    } else {
-      set load [list $group/CLK]
-      set location [lmap value [[$block findInst $group] getLocation] {expr {double($value) / $dbu}}]
-    }
-    for {set k 0} {$k < $count} {incr k} {
-      set net [[[sta::sta_to_db_pin [get_pins [lindex $load 0]]] getNet] getName]
-      set inserted [insert_buffer -buffer_cell $delay_buffer -net $net -load_pins $load \
-        -location $location -buffer_name clk_delay -net_name clk_delay]
-      set load [list [get_full_name $inserted]/A]
-      incr added
-    }
-  }
-  puts "balance round $round: target [format %.1f $target] ps, $added delay buffers"
-  if {$added == 0} {
-    break
-  }
-}
+balance $clock_leaves $gates
+balance [lindex [tree_nets [lindex $roots 1]] 1] {}
 
 # Forward chains back on their clock ports
 foreach iterm $forward_inputs {

@@ -1,0 +1,119 @@
+# smvd: clock tree, routing, fill, final views and ECO
+# Included by the Makefile, after its settings and stamp function
+
+# Clock tree
+# SLVT buffers keep the insertion delay inside its bound; they are a few hundred cells of the 25%
+# share.
+CTS_WIRE_LAYER       ?= M5
+CTS_TRUNK_BUFFER     ?= BUFx16f_ASAP7_75t_SL
+CTS_BUFFERS          ?= BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+CTS_GATE_CELL        ?= ICGx4_ASAP7_75t_SL
+CTS_CLUSTER_SIZE     ?= 12
+CTS_CLUSTER_DIAMETER ?= 15
+CTS_BUFFER_DISTANCE  ?= 40
+CTS_LEAF_SLEW_PS     ?= 45
+CTS_LEAF_SINKS       ?= 6
+CTS_DELAY_BUFFER     ?= BUFx4_ASAP7_75t_SL
+CTS_DELAY_STEP_PS    ?= 22
+CTS_BALANCE_ROUNDS   ?= 3
+
+# Timing repair after the tree
+# The SRAM inputs need about 50 ps of hold, which the Liberty views carry; the margin is on top.
+CTS_SETUP_MARGIN_PS  ?= 5
+HOLD_MARGIN_PS       ?= 4
+
+# Global route
+# Resources kept back on each layer for the detailed router
+ROUTE_ADJUSTMENTS    ?= M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15
+
+# Fill
+FILL_CELLS           ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# Final views
+KLAYOUT_TECH         ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS             ?= $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
+FINAL_SOURCE         ?= filled
+
+export CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_BUFFERS CTS_GATE_CELL CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+export CTS_BUFFER_DISTANCE CTS_LEAF_SLEW_PS CTS_LEAF_SINKS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
+export CTS_BALANCE_ROUNDS CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_ADJUSTMENTS FILL_CELLS FINAL_SOURCE
+
+.PHONY: cts cts_repair global_route detail_route fill final eco
+
+cts: $(OUT)/cts.odb
+cts_repair: $(OUT)/cts_repaired.odb
+global_route: $(OUT)/global_route.odb
+detail_route: $(OUT)/routed.odb
+fill: $(OUT)/filled.odb
+final: $(OUT)/final.gds runs/layout.png
+eco: $(OUT)/eco.odb
+
+BACKEND_SCRIPTS = flow/load.tcl flow/report.tcl $(FLOW_SDC)
+CTS_VARS = $(COMMON_VARS) MACRO_HALO CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_BUFFERS CTS_GATE_CELL \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_LEAF_SLEW_PS CTS_LEAF_SINKS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS \
+  CTS_BALANCE_ROUNDS
+CTS_REPAIR_VARS = $(COMMON_VARS) CTS_WIRE_LAYER CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS
+GLOBAL_ROUTE_VARS = $(COMMON_VARS) CTS_WIRE_LAYER ROUTE_ADJUSTMENTS CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS
+DETAIL_ROUTE_VARS = $(COMMON_VARS) THREADS
+FILL_VARS = $(COMMON_VARS) FILL_CELLS
+FINAL_VARS = $(COMMON_VARS) FINAL_SOURCE KLAYOUT_TECH CELL_GDS
+ECO_VARS = $(COMMON_VARS) CTS_WIRE_LAYER HOLD_MARGIN_PS FILL_CELLS THREADS
+
+$(OUT)/stamps/cts: $(OUT)/placed.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(BACKEND_SCRIPTS),$(CTS_VARS))
+
+$(OUT)/cts.odb: $(OUT)/stamps/cts
+	$(call openroad,cts,flow/cts.tcl)
+
+$(OUT)/stamps/cts_repair: $(OUT)/cts.odb FORCE
+	$(call stamp,$< flow/cts_repair.tcl $(BACKEND_SCRIPTS),$(CTS_REPAIR_VARS))
+
+$(OUT)/cts_repaired.odb: $(OUT)/stamps/cts_repair
+	$(call openroad,cts_repair,flow/cts_repair.tcl)
+
+$(OUT)/stamps/global_route: $(OUT)/cts_repaired.odb FORCE
+	$(call stamp,$< flow/global_route.tcl $(BACKEND_SCRIPTS),$(GLOBAL_ROUTE_VARS))
+
+$(OUT)/global_route.odb: $(OUT)/stamps/global_route
+	$(call openroad,global_route,flow/global_route.tcl)
+
+$(OUT)/stamps/detail_route: $(OUT)/global_route.odb FORCE
+	$(call stamp,$< flow/detail_route.tcl $(BACKEND_SCRIPTS),$(DETAIL_ROUTE_VARS))
+
+$(OUT)/routed.odb: $(OUT)/stamps/detail_route
+	$(call openroad,detail_route,flow/detail_route.tcl)
+
+$(OUT)/stamps/fill: $(OUT)/routed.odb FORCE
+	$(call stamp,$< flow/fill.tcl $(BACKEND_SCRIPTS),$(FILL_VARS))
+
+$(OUT)/filled.odb: $(OUT)/stamps/fill
+	$(call openroad,fill,flow/fill.tcl)
+
+# The ECO starts from the routed and filled database only when asked for; make final
+# FINAL_SOURCE=eco then writes the views from its result.
+$(OUT)/stamps/eco: $(OUT)/filled.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(BACKEND_SCRIPTS),$(ECO_VARS))
+
+$(OUT)/eco.odb: $(OUT)/stamps/eco
+	$(call openroad,eco,flow/eco.tcl)
+
+$(OUT)/stamps/final: $(OUT)/$(FINAL_SOURCE).odb FORCE
+	$(call stamp,$< flow/final.tcl $(BACKEND_SCRIPTS),$(FINAL_VARS))
+
+$(OUT)/final.odb: $(OUT)/stamps/final
+	$(call openroad,final,flow/final.tcl)
+
+# The stream reads the LEFs through a technology file whose paths count from the DEF's folder;
+# from anywhere else the GDS loses its vias with only a warning. The kit has no layout for the
+# fakeram macros, so they stay empty cells, as in the stock flow.
+$(OUT)/final.gds: $(OUT)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(OUT)/final.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(OUT)
+	cd $(OUT) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=smvd -rd in_def=final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=final.gds -rd tech_file=final.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/stream.log 2>&1 \
+	  || { tail -20 logs/stream.log; rm -f final.gds; exit 1; }
+
+# Layout picture of the routed macro
+runs/layout.png: $(OUT)/final.odb
+	klayout -zz -r flow/picture.py -rd def_file=$(OUT)/final.def -rd png_file=$@ -rd width=1200

@@ -1,0 +1,35 @@
+# Timing repair against the built tree
+source flow/load.tcl
+source flow/report.tcl
+
+# Port budgets count from the mean clock arrival at the registers, so the SDC is read again with the
+# tree in place
+set ::clock_tree_built 1
+load_checkpoint $out/cts.odb
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+
+# SLVT is free from here on, within its share of the cells
+unset_dont_use $::env(SLVT_CELLS)
+
+# Slew, capacitance and fanout, then setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
+report_checks -corner ss -path_delay max -group_path_count 5 -format end
+report_checks -corner ss -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -corner ff -path_delay min -fields {slew cap fanout} -digits 1
+report_design_area
+report_figures $out/cts_repair.rpt
+report_clock_tree $out/cts_repair_clock.rpt
+
+write_db $out/cts_repaired.odb

@@ -1,0 +1,41 @@
+# Global route
+source flow/load.tcl
+source flow/report.tcl
+set ::clock_tree_built 1
+load_checkpoint $out/cts_repaired.odb
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
+
+# Repair against routed parasitics
+# Routed wires are longer than the placement estimate, so slew, setup and hold are repaired once
+# more, and only the nets that changed are routed again.
+estimate_parasitics -global_routing
+report_wns -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+
+# ASAP7 has no antenna rules, so this reports nothing to repair
+check_antennas
+
+estimate_parasitics -global_routing
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
+report_checks -corner ss -path_delay max -group_path_count 5 -format end
+report_checks -corner ss -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -corner ff -path_delay min -fields {slew cap fanout} -digits 1
+report_design_area
+report_figures $out/global_route.rpt
+report_clock_tree $out/global_route_clock.rpt
+
+write_db $out/global_route.odb
