@@ -43,8 +43,8 @@ The test command is
 
 which runs `signoff run signoff/smvd.toml --only lock,design,bench,mutants`, the flow from
 synthesis to placement, `signoff run --early` on the placed database and the floorplan check with
-its seen-to-fail input. `.ci/run` calls it on a fresh checkout; on a clean clone of eee9194 it
-passed in 22 minutes on 15 cores.
+its seen-to-fail input. `.ci/run` calls it on a fresh checkout; on a clean clone of 6d93d37 it
+passed in about 20 minutes on 15 cores.
 
 | Command | What it does |
 |---|---|
