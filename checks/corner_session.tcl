@@ -14,6 +14,11 @@ foreach library [concat $libraries $::env(MACRO_LIBS)] {
 }
 read_sdc $::env(CHECK_SDC)
 
+# Nominal clock arrivals: propagated, without the timing derates. The clocks are propagated before
+# the parasitics are estimated, since the estimate leaves out the nets of ideal clocks.
+set_propagated_clock [all_clocks]
+unset_timing_derate
+
 # Extracted parasitics on a routed layout, else the placement estimate
 set routed 1
 foreach net [[ord::get_db_block] getNets] {
@@ -30,7 +35,3 @@ if {$routed} {
   estimate_parasitics -placement
   set parasitics "estimated from placement, since the layout is not routed"
 }
-
-# Nominal clock arrivals: propagated, without the timing derates
-set_propagated_clock [all_clocks]
-unset_timing_derate
