@@ -1,9 +1,18 @@
 # Forward delay from clk to east_clk and from cfg_clk to east_cfg_clk
 source checks/corner_session.tcl
 
-# The east port budgets of the constraints assume at most 100 ps; the plan expects 60 to 100 ps
-# at SS
-set limit 100.0
+# The east port budgets of the constraints assume bounds on the forward delay, one for the slow
+# corner and one for the fast; the bound of this session's corner is read from the constraints
+set role [expr {$corner eq "ss" ? "slow" : "fast"}]
+set limit ""
+set sdc [open $::env(CHECK_SDC)]
+foreach line [split [read $sdc] "\n"] {
+  regexp "^set forward_delay_$role (\[0-9.\]+)\$" $line -> limit
+}
+close $sdc
+if {$limit eq ""} {
+  error "$::env(CHECK_SDC) sets no forward_delay_$role"
+}
 
 # A fault run may tighten the limit, never loosen it
 if {[info exists ::env(FORWARD_LIMIT)]} {

@@ -43,9 +43,26 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival cfg_clk]
 
-# Upper bound of the forward delay from clk to east_clk (and cfg_clk to east_cfg_clk) at SS, by
-# which the abutted copy is clocked later than this one
-set forward_delay 100
+# Upper bounds of the forward delay from clk to east_clk (and cfg_clk to east_cfg_clk), by which
+# the abutted copy is clocked later than this one: 160 ps at SS and 125 ps at FF. The forward
+# chain crosses 230 um of die in five buffers of about 22 ps and their wire (about 147 ps at SS on
+# the clock-tree estimate); checks/forward_delay.tcl holds the layout to these bounds.
+# Sign-off times one corner a session and names its role; the flow, with both corners loaded,
+# takes the slow bound for the setup budgets and the fast one for the hold budgets, where each
+# binds. At SS the east outputs' data paths are about 1.7 times slower, so their hold at SS is
+# judged by sign-off with the slow bound.
+set forward_delay_slow 160
+set forward_delay_fast 125
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
+  set forward_setup $forward_delay_fast
+  set forward_hold $forward_delay_fast
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+  set forward_setup $forward_delay_slow
+  set forward_hold $forward_delay_slow
+} else {
+  set forward_setup $forward_delay_slow
+  set forward_hold $forward_delay_fast
+}
 
 # West buses
 set_input_delay {*}$core_clock -max 450 [get_ports {win_valid win_inst win_bank[*] win_addr[*] win_data[*]}]
@@ -70,8 +87,8 @@ set east_data [get_ports {east_win_valid east_win_inst east_win_bank[*] east_win
   east_org_valid east_org_inst east_org_addr[*] east_org_data[*]
   east_dsc_valid east_dsc_inst east_dsc_last east_dsc_data[*]}]
 set_output_delay {*}$core_clock -max 550 $east_data
-set_output_delay {*}$core_clock -min [expr {-($forward_delay + 30)}] $east_data
-set_input_delay {*}$core_clock -max [expr {550 + $forward_delay}] [get_ports {east_win_ready east_org_ready east_dsc_ready}]
+set_output_delay {*}$core_clock -min [expr {-($forward_hold + 30)}] $east_data
+set_input_delay {*}$core_clock -max [expr {550 + $forward_setup}] [get_ports {east_win_ready east_org_ready east_dsc_ready}]
 set_input_delay {*}$core_clock -min 0 [get_ports {east_win_ready east_org_ready east_dsc_ready}]
 
 # Register port, 40% of cfg_clk at the west edge and 60% at the east edge
@@ -81,8 +98,8 @@ set_output_delay {*}$register_clock -max 1600 [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 set east_request [get_ports {east_cfg_req east_cfg_we east_cfg_addr[*] east_cfg_wdata[*]}]
 set_output_delay {*}$register_clock -max 2400 $east_request
-set_output_delay {*}$register_clock -min [expr {-($forward_delay + 30)}] $east_request
-set_input_delay {*}$register_clock -max [expr {2400 + $forward_delay}] [get_ports {east_cfg_ack east_cfg_rdata[*]}]
+set_output_delay {*}$register_clock -min [expr {-($forward_hold + 30)}] $east_request
+set_input_delay {*}$register_clock -max [expr {2400 + $forward_setup}] [get_ports {east_cfg_ack east_cfg_rdata[*]}]
 set_input_delay {*}$register_clock -min 0 [get_ports {east_cfg_ack east_cfg_rdata[*]}]
 
 # Scan ports, idle in this mode; chain 8 is on cfg_clk

@@ -250,6 +250,19 @@ Clocks, resets and crossings
 starts. Insertion delay is at most 350 ps and skew at most 80 ps to every register and SRAM clock
 pin at SS and FF, so that abutted copies time against each other.
 
+The trunk is a repeater beside the pin and the tree's root buffer at the centre. The RTL's 59 clock
+gates each drive up to 160 flip-flops across the die; the clock-tree stage copies each gate so that
+every copy drives at most 16 neighbouring flip-flops, with the gate's own clock, enable and test
+enable, and hangs the copies one level above the leaf buffers, so that gated and free flip-flops
+are the same number of stages from the root. The SRAM clock pins hang on the register tree, each
+behind a buffer of its own. Groups of flip-flops that arrive early are delayed to the 90th
+percentile of the group means.
+
+``clk`` and ``cfg_clk`` reach ``east_clk`` and ``east_cfg_clk`` through chains of their own
+repeaters, about 60 um apart along the pin's height, kept off the tree. The chain crosses 230 um, so
+the forward delay d is about 150 ps at SS; the constraints bound it by 160 ps at SS and 125 ps at
+FF, and ``checks/forward_delay.tcl`` holds the layout to both bounds.
+
 Each reset is synchronized for assertion and release by two flip-flops (``smvd_reset_sync``) and
 then delayed one more cycle for the internal logic, so the port outputs clear one edge ahead of the
 logic behind them. All registers reset synchronously, because the kit's scan flip-flops have no
@@ -290,8 +303,11 @@ Port budgets count from the mean clock arrival at the registers. West data input
 have 450 ps of input delay. East data outputs have 550 ps of output delay, the result and the west
 readies 450 ps. The register port has 40% of 4 ns at the west edge and 60% at the east edge. The
 second copy is clocked later than the first by the forward delay d (clock pin to ``east_clk``,
-60 to 100 ps at SS), so its east ready and register inputs get 550 ps plus d, and the east data
-outputs must hold until d plus 30 ps after the mean clock at FF.
+at most 160 ps at SS and 125 ps at FF), so its east ready and register inputs get 550 ps plus d,
+and the east data outputs must hold until d plus 30 ps after the mean clock. Sign-off times one
+corner a session and takes that corner's bound; the flow, with both corners loaded, takes the SS
+bound for setup and the FF bound for hold. The east outputs' hold is met with the kit's delay
+cells (HB1xp67 to HB4xp67), which synthesis leaves out and hold repair may use.
 
 Hold is checked at FF with 8 ps uncertainty. The window SRAM inputs need about 50 ps of hold.
 
