@@ -20,7 +20,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_
 # OpenROAD writes each stage's log under logs/, and the console shows its end only on failure
 openroad = openroad -no_init -exit -log $(OUT)/logs/$(1).log $(2) > /dev/null || { tail -40 $(OUT)/logs/$(1).log; exit 1; }
 
-.PHONY: all synth floorplan pdn scan global_place stitch place picture ci check-floorplan check-floorplan-fault power-sources ci-function ci-flow clean FORCE
+.PHONY: all synth floorplan pdn scan global_place stitch place picture ci check-floorplan check-floorplan-fault power-sources ci-function ci-flow clean signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -122,13 +122,27 @@ ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-flow
 
 ci-function:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j 4 --out build/signoff-ci
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff-ci
 
 ci-flow:
 	$(MAKE) place
 	signoff run $(SIGNOFF) --early $(OUT)/placed.odb -j 4 --out build/signoff-ci-early
 	$(MAKE) check-floorplan check-floorplan-fault
 
+# Sign-off: the macro to GDS, the complete sign-off run (recorded in runs/signoff.csv), then the
+# own checks and their seen-to-fail inputs. The verdict is the sign-off command's last line; the
+# own checks are reported beside it and never change it.
+SIGNOFF_OUT ?= build/signoff/smvd
+
+signoff: $(OUT)/final.gds runs/layout.png
+	@status=0; signoff run $(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) --record > $(OUT)/logs/signoff.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|OPEN|ERROR)|^SIGNOFF' $(OUT)/logs/signoff.log; \
+	checks=0; $(MAKE) --no-print-directory checks checks-faults || checks=$$?; \
+	echo "own checks: $$( [ $$checks -eq 0 ] && echo pass || echo FAIL )"; \
+	tail -1 $(OUT)/logs/signoff.log; \
+	[ $$status -eq 0 ] && [ $$checks -eq 0 ]
+
 clean:
 	rm -rf $(OUT)
+include flow/backend.mk
 include flow/checks.mk

@@ -16,11 +16,27 @@ CTS_LEAF_SINKS       ?= 6
 CTS_DELAY_BUFFER     ?= BUFx4_ASAP7_75t_SL
 CTS_DELAY_STEP_PS    ?= 22
 CTS_BALANCE_ROUNDS   ?= 3
+# own: delay buffers in front of early leaf and gate groups; levels: the tree builder's own
+CTS_BALANCE          ?= own
+# Percentile of the group means that the own balancing raises the early groups to
+CTS_BALANCE_PERCENTILE ?= 75
+# Spacing of the forward-chain repeaters, and of the trunk repeaters to the tree's root
+CTS_FORWARD_SPACING  ?= 75
+CTS_TRUNK_SPACING    ?= 120
+# Flip-flops driven by each copy of a clock gate
+CTS_GATE_SINKS       ?= 16
+# Pins that a tree net may drive once gate copies are moved onto it from their leaf buffers; 0
+# moves none. Moving all of them overloaded the tree's fourth level (40 pins, 143 ps of slew), and
+# a limit of 12 moved 77 copies for no gain in skew (runs/clock-tree.rst).
+CTS_LIFT_MAX_LOADS   ?= 0
 
 # Timing repair after the tree
 # The SRAM inputs need about 50 ps of hold, which the Liberty views carry; the margin is on top.
 CTS_SETUP_MARGIN_PS  ?= 5
 HOLD_MARGIN_PS       ?= 4
+# The kit's delay cells, kept out of synthesis by the *xp* pattern, serve hold repair
+HOLD_CELLS           ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Global route
 # Resources kept back on each layer for the detailed router
@@ -36,7 +52,7 @@ FINAL_SOURCE         ?= filled
 
 export CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_BUFFERS CTS_GATE_CELL CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CTS_BUFFER_DISTANCE CTS_LEAF_SLEW_PS CTS_LEAF_SINKS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
-export CTS_BALANCE_ROUNDS CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_ADJUSTMENTS FILL_CELLS FINAL_SOURCE
+export CTS_BALANCE_ROUNDS CTS_BALANCE CTS_FORWARD_SPACING CTS_TRUNK_SPACING CTS_GATE_SINKS CTS_LIFT_MAX_LOADS CTS_BALANCE_PERCENTILE CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_ADJUSTMENTS FILL_CELLS FINAL_SOURCE HOLD_CELLS
 
 .PHONY: cts cts_repair global_route detail_route fill final eco
 
@@ -49,15 +65,17 @@ final: $(OUT)/final.gds runs/layout.png
 eco: $(OUT)/eco.odb
 
 BACKEND_SCRIPTS = flow/load.tcl flow/report.tcl $(FLOW_SDC)
+# The stages after the tree also read the flow's own constraints of that step
+REPAIR_SCRIPTS = $(BACKEND_SCRIPTS) flow/tree_constraints.tcl
 CTS_VARS = $(COMMON_VARS) MACRO_HALO CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_BUFFERS CTS_GATE_CELL \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_LEAF_SLEW_PS CTS_LEAF_SINKS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS \
-  CTS_BALANCE_ROUNDS
-CTS_REPAIR_VARS = $(COMMON_VARS) CTS_WIRE_LAYER CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS
-GLOBAL_ROUTE_VARS = $(COMMON_VARS) CTS_WIRE_LAYER ROUTE_ADJUSTMENTS CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS
+  CTS_BALANCE_ROUNDS CTS_BALANCE CTS_FORWARD_SPACING CTS_TRUNK_SPACING CTS_GATE_SINKS CTS_LIFT_MAX_LOADS CTS_BALANCE_PERCENTILE
+CTS_REPAIR_VARS = $(COMMON_VARS) CTS_WIRE_LAYER CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS
+GLOBAL_ROUTE_VARS = $(COMMON_VARS) CTS_WIRE_LAYER ROUTE_ADJUSTMENTS CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS
 DETAIL_ROUTE_VARS = $(COMMON_VARS) THREADS
 FILL_VARS = $(COMMON_VARS) FILL_CELLS
 FINAL_VARS = $(COMMON_VARS) FINAL_SOURCE KLAYOUT_TECH CELL_GDS
-ECO_VARS = $(COMMON_VARS) CTS_WIRE_LAYER HOLD_MARGIN_PS FILL_CELLS THREADS
+ECO_VARS = $(COMMON_VARS) CTS_WIRE_LAYER HOLD_MARGIN_PS HOLD_CELLS FILL_CELLS THREADS
 
 $(OUT)/stamps/cts: $(OUT)/placed.odb FORCE
 	$(call stamp,$< flow/cts.tcl $(BACKEND_SCRIPTS),$(CTS_VARS))
@@ -66,25 +84,25 @@ $(OUT)/cts.odb: $(OUT)/stamps/cts
 	$(call openroad,cts,flow/cts.tcl)
 
 $(OUT)/stamps/cts_repair: $(OUT)/cts.odb FORCE
-	$(call stamp,$< flow/cts_repair.tcl $(BACKEND_SCRIPTS),$(CTS_REPAIR_VARS))
+	$(call stamp,$< flow/cts_repair.tcl $(REPAIR_SCRIPTS),$(CTS_REPAIR_VARS))
 
 $(OUT)/cts_repaired.odb: $(OUT)/stamps/cts_repair
 	$(call openroad,cts_repair,flow/cts_repair.tcl)
 
 $(OUT)/stamps/global_route: $(OUT)/cts_repaired.odb FORCE
-	$(call stamp,$< flow/global_route.tcl $(BACKEND_SCRIPTS),$(GLOBAL_ROUTE_VARS))
+	$(call stamp,$< flow/global_route.tcl $(REPAIR_SCRIPTS),$(GLOBAL_ROUTE_VARS))
 
 $(OUT)/global_route.odb: $(OUT)/stamps/global_route
 	$(call openroad,global_route,flow/global_route.tcl)
 
 $(OUT)/stamps/detail_route: $(OUT)/global_route.odb FORCE
-	$(call stamp,$< flow/detail_route.tcl $(BACKEND_SCRIPTS),$(DETAIL_ROUTE_VARS))
+	$(call stamp,$< flow/detail_route.tcl $(REPAIR_SCRIPTS),$(DETAIL_ROUTE_VARS))
 
 $(OUT)/routed.odb: $(OUT)/stamps/detail_route
 	$(call openroad,detail_route,flow/detail_route.tcl)
 
 $(OUT)/stamps/fill: $(OUT)/routed.odb FORCE
-	$(call stamp,$< flow/fill.tcl $(BACKEND_SCRIPTS),$(FILL_VARS))
+	$(call stamp,$< flow/fill.tcl $(REPAIR_SCRIPTS),$(FILL_VARS))
 
 $(OUT)/filled.odb: $(OUT)/stamps/fill
 	$(call openroad,fill,flow/fill.tcl)
@@ -92,13 +110,13 @@ $(OUT)/filled.odb: $(OUT)/stamps/fill
 # The ECO starts from the routed and filled database only when asked for; make final
 # FINAL_SOURCE=eco then writes the views from its result.
 $(OUT)/stamps/eco: $(OUT)/filled.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(BACKEND_SCRIPTS),$(ECO_VARS))
+	$(call stamp,$< flow/eco.tcl $(REPAIR_SCRIPTS),$(ECO_VARS))
 
 $(OUT)/eco.odb: $(OUT)/stamps/eco
 	$(call openroad,eco,flow/eco.tcl)
 
 $(OUT)/stamps/final: $(OUT)/$(FINAL_SOURCE).odb FORCE
-	$(call stamp,$< flow/final.tcl $(BACKEND_SCRIPTS),$(FINAL_VARS))
+	$(call stamp,$< flow/final.tcl $(REPAIR_SCRIPTS),$(FINAL_VARS))
 
 $(OUT)/final.odb: $(OUT)/stamps/final
 	$(call openroad,final,flow/final.tcl)
@@ -117,3 +135,15 @@ $(OUT)/final.gds: $(OUT)/final.odb
 # Layout picture of the routed macro
 runs/layout.png: $(OUT)/final.odb
 	klayout -zz -r flow/picture.py -rd def_file=$(OUT)/final.def -rd png_file=$@ -rd width=1200
+
+# A stage run once into another OUT folder, without stamps, for trying a setting beside the main
+# build: link the checkpoint it reads into that folder first, e.g.
+#   make try-cts OUT=build/try CTS_BALANCE=levels   (with build/try/placed.odb linked)
+try-%:
+	@mkdir -p $(OUT)/logs
+	$(call openroad,$*,flow/$*.tcl)
+
+# Any OpenROAD script with the flow's settings in its environment, for reading a checkpoint
+#   make tcl TCL=script.tcl
+tcl:
+	openroad -no_init -exit $(TCL)

@@ -51,10 +51,35 @@ proc channel_spots {port x_end} {
   return $spots
 }
 
+# Repeater spots along a pin's height: the spot beside the pin, then channel spots taken greedily,
+# each the farthest that lies within the spacing of the last one taken, until the end is within
+# the spacing. Each repeater on M5 then drives at most the spacing of wire.
+proc repeater_spots {port x_end spacing} {
+  set spots [channel_spots $port $x_end]
+  set taken [list [lindex $spots 0]]
+  set rest [lrange $spots 1 end]
+  while {$x_end - [lindex $taken end] > $spacing && [llength $rest]} {
+    set last [lindex $taken end]
+    set pick ""
+    foreach x $rest {
+      if {$x - $last <= $spacing} {
+        set pick $x
+      }
+    }
+    if {$pick eq ""} {
+      set pick [lindex $rest 0]
+    }
+    lappend taken $pick
+    set rest [lmap x $rest {if {$x > $pick} {set x} else continue}]
+  }
+  return $taken
+}
+
 # Forwarded clocks
-# Each clock reaches its east port through a chain of its own buffers, one beside the pin and one
-# in each logic region between the SRAMs. The chain ends in the synthesized feedthrough and the
-# port buffer, both of the trunk's size.
+# Each clock reaches its east port through a chain of its own repeaters, one beside the pin and the
+# others in channels between the SRAMs at most CTS_FORWARD_SPACING apart. The synthesized
+# feedthrough is moved to the last spot, and the port buffer beside the east pin ends the chain;
+# both take the trunk's size.
 proc forward_chain {port} {
   set net [[$::block findBTerm $port] getNet]
   set port_buffer [driver_of [[$::block findBTerm east_$port] getNet]]
@@ -66,13 +91,16 @@ proc forward_chain {port} {
     $inst swapMaster [[ord::get_db] findMaster $::trunk_buffer]
   }
   set y [lindex [pin_location $port] 1]
-  set die [$::block getDieArea]
-  foreach x [lreverse [channel_spots $port [expr {double([$die xMax]) / $::dbu}]]] {
+  lassign [$port_buffer getLocation] east_x
+  set spots [repeater_spots $port [expr {double($east_x) / $::dbu}] $::env(CTS_FORWARD_SPACING)]
+  $feedthrough setLocation [expr {round([lindex $spots end] * $::dbu)}] [expr {round($y * $::dbu)}]
+  foreach x [lreverse [lrange $spots 0 end-1]] {
     set inserted [insert_buffer -buffer_cell $::trunk_buffer -net [$net getName] \
       -load_pins [list [$feedthrough getName]/A] -location [list $x $y] \
-      -buffer_name ${port}_forward -net_name ${port}_forward]
+      -buffer_name ${port}_forward_buf -net_name ${port}_forward_net]
     set feedthrough [sta::sta_to_db_inst $inserted]
   }
+  puts "forward chain of $port: repeaters at [lmap x $spots {format %.1f $x}] um, port buffer at [format %.1f [expr {double($east_x) / $::dbu}]] um"
   return [$feedthrough findITerm A]
 }
 set forward_inputs [list [forward_chain clk] [forward_chain cfg_clk]]
@@ -97,8 +125,77 @@ foreach inst [$block getInsts] {
 }
 
 # Clock gates
-# Each gate drives the root of its own subtree, which the synthesized ICGx1 does slowly
+# A gate of the RTL drives up to 160 flip-flops spread over the die, which needs a subtree of two
+# levels below it, and the tree builder then delays every other branch to match. Each gate is
+# therefore copied, so that every copy drives a compact group of at most CTS_GATE_SINKS flip-flops
+# directly and stands where a leaf buffer would. The copies share the gate's clock, enable and
+# test enable, so each register sees the same gated clock; the flip-flops keep their names.
 set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+
+# Flip-flop clock pins, as {x y iterm}, split by halves along the wider spread until each group
+# holds at most size
+proc split_groups {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex $pin 0}]
+  set ys [lmap pin $pins {lindex $pin 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set pins [lsort -integer -index $axis $pins]
+  set groups [expr {int(ceil(double([llength $pins]) / $size))}]
+  set half [expr {int(ceil(double($groups) / 2)) * int(ceil(double([llength $pins]) / $groups))}]
+  set half [expr {min($half, [llength $pins] - 1)}]
+  return [concat [split_groups [lrange $pins 0 [expr {$half - 1}]] $size] [split_groups [lrange $pins $half end] $size]]
+}
+
+proc group_centre {group} {
+  set x 0.0
+  set y 0.0
+  foreach pin $group {
+    set x [expr {$x + [lindex $pin 0]}]
+    set y [expr {$y + [lindex $pin 1]}]
+  }
+  return [list [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]]
+}
+
+proc clone_gate {gate size} {
+  set gclk [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        error "[$gate getName] drives [[$iterm getInst] getName], which is no flip-flop"
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list $x $y $iterm]
+    }
+  }
+  set copies [list $gate]
+  set groups [split_groups $pins $size]
+  $gate setLocation {*}[group_centre [lindex $groups 0]]
+  set k 0
+  foreach group [lrange $groups 1 end] {
+    incr k
+    set name "[$gate getName]_copy$k"
+    set copy [odb::dbInst_create $::block [$gate getMaster] $name]
+    foreach term {CLK ENA SE} {
+      [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+    }
+    set net [odb::dbNet_create $::block "${name}_gclk"]
+    [$copy findITerm GCLK] connect $net
+    foreach pin $group {
+      set iterm [lindex $pin 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[group_centre $group]
+    $copy setPlacementStatus PLACED
+    lappend copies $copy
+  }
+  return $copies
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -106,19 +203,28 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
+set copies {}
+foreach gate $gates {
+  lappend copies {*}[clone_gate $gate $::env(CTS_GATE_SINKS)]
+}
+puts "[llength $gates] clock gates copied to [llength $copies]"
+set gates $copies
+global_connect
 
 # Trunks
 # clk runs from its west pin to the die centre, and cfg_clk to the middle of its registers, which
-# sit by the register port logic. Each has a buffer beside the pin and one in each channel on the
-# way, and the tree's root buffer stands at the end.
+# sit by the register port logic. Each has a repeater beside the pin and channel repeaters at most
+# CTS_TRUNK_SPACING apart, and the tree's root buffer stands at the end.
 proc trunk {port end} {
   set net [[$::block findBTerm $port] getNet]
   set y [lindex [pin_location $port] 1]
   set loads [pin_names [$net getITerms]]
+  set spots [repeater_spots $port [lindex $end 0] $::env(CTS_TRUNK_SPACING)]
+  puts "trunk of $port: repeaters at [lmap x $spots {format %.1f $x}] um, root at [lmap v $end {format %.1f $v}] um"
   set root ""
-  foreach x [lreverse [channel_spots $port [lindex $end 0]]] {
+  foreach location [concat [list $end] [lmap x [lreverse $spots] {list $x $y}]] {
     set inserted [insert_buffer -buffer_cell $::trunk_buffer -net [$net getName] -load_pins $loads \
-      -location [list $x $y] -buffer_name ${port}_trunk -net_name ${port}_trunk]
+      -location $location -buffer_name ${port}_trunk_buf -net_name ${port}_trunk_net]
     set loads [list [get_full_name $inserted]/A]
     if {$root eq ""} {
       set root [[[sta::sta_to_db_inst $inserted] findITerm Y] getNet]
@@ -126,6 +232,7 @@ proc trunk {port end} {
   }
   return $root
 }
+
 proc sink_centre {net} {
   set x 0.0
   set y 0.0
@@ -143,13 +250,13 @@ set centre [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {([$die
 set roots [list [trunk clk $centre] [trunk cfg_clk [sink_centre [[$block findBTerm cfg_clk] getNet]]]]
 
 # Trees
-# The tree builder gives the clock gates a tree of their own and delays the register tree to match
-# their subtrees. Its dummy loads are left out: it picks an inverter for them that it then cannot
-# find in the database (CTS-0118).
-clock_tree_synthesis -root_buf $tree_buffer \
+# The tree builder builds only below the trunks' roots: the copies of the clock gates are sinks of
+# those trees and drive their flip-flops without a tree of their own. Its dummy loads are left
+# out: it picks an inverter for them that it then cannot find in the database (CTS-0118).
+clock_tree_synthesis -clk_nets [lmap net $roots {$net getName}] -root_buf $tree_buffer \
   -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-  -dont_use_dummy_load -repair_clock_nets
+  -dont_use_dummy_load -repair_clock_nets {*}[expr {$::env(CTS_BALANCE) eq "levels" ? "-balance_levels" : ""}]
 set_propagated_clock [all_clocks]
 
 # Register tree nets of a clock, with the leaves that drive flip-flops
@@ -171,6 +278,7 @@ proc tree_nets {root} {
   }
   return [list $nets $leaves]
 }
+
 proc nearest {iterm nets} {
   lassign [$iterm getAvgXY] found px py
   set best ""
@@ -233,12 +341,49 @@ proc split_leaves {limit size} {
       }
       set location [list [expr {$x / [llength $group] / $::dbu}] [expr {$y / [llength $group] / $::dbu}]]
       insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] \
-        -load_pins [lmap sink $group {lindex $sink 2}] -location $location -buffer_name clk_split -net_name clk_split
+        -load_pins [lmap sink $group {lindex $sink 2}] -location $location -buffer_name clk_split_buf -net_name clk_split_net
     }
     incr split
   }
   puts "$split slow leaves split"
 }
+# Clock gates one level up
+# The tree builder clusters the gate copies under leaf buffers like flip-flops, which puts their
+# flip-flops one stage behind the others. A copy is moved to its leaf buffer's input, where it
+# stands in for that buffer, while that net then drives at most CTS_LIFT_MAX_LOADS pins; a leaf
+# buffer left without loads is removed. With a limit of 0 no copy moves.
+proc input_loads {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+}
+
+proc lift_gates {gates limit} {
+  set lifted 0
+  set removed 0
+  foreach gate $gates {
+    set clk [$gate findITerm CLK]
+    set leaf [driver_of [$clk getNet]]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set parent [[$leaf findITerm A] getNet]
+    set leaf_net [$clk getNet]
+    set after [expr {[input_loads $parent] + 1 - ([input_loads $leaf_net] == 1)}]
+    if {$after > $limit} {
+      continue
+    }
+    $clk disconnect
+    $clk connect $parent
+    incr lifted
+    if {[input_loads $leaf_net] == 0} {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+      incr removed
+    }
+  }
+  puts "$lifted gate copies lifted, $removed leaf buffers removed"
+}
+lift_gates $gates $::env(CTS_LIFT_MAX_LOADS)
+
 split_leaves $::env(CTS_LEAF_SLEW_PS) $::env(CTS_LEAF_SINKS)
 
 # SRAMs on the register tree
@@ -254,7 +399,7 @@ foreach iterm $srams {
   set pin [[$iterm getInst] getName]/clk
   estimate_parasitics -placement
   insert_buffer -buffer_cell [[$leaf getMaster] getName] -net [$input getName] -load_pins [list $pin] \
-    -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] -buffer_name clk_sram -net_name clk_sram
+    -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] -buffer_name clk_sram_buf -net_name clk_sram_net
 }
 
 proc gate_sinks {gate} {
@@ -277,6 +422,7 @@ proc gate_sinks {gate} {
   }
   return $sinks
 }
+
 proc leaf_sinks {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -301,6 +447,7 @@ proc groups {leaves gates} {
   }
   return $groups
 }
+
 proc balance {leaves gates} {
   set target ""
   for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
@@ -310,8 +457,13 @@ proc balance {leaves gates} {
       lassign $group input pins
       lappend means $input [mean_arrival $pins]
     }
+    # The target is a high percentile of the group means, so that a few late groups do not
+    # delay all the others; groups later than the target are left as they are and counted
     if {$target eq ""} {
-      set target [tcl::mathfunc::max {*}[dict values $means]]
+      set sorted [lsort -real [dict values $means]]
+      set target [lindex $sorted [expr {int(floor($::env(CTS_BALANCE_PERCENTILE) / 100.0 * ([llength $sorted] - 1)))}]]
+      set late [llength [lmap mean $sorted {expr {$mean > $target + $::step / 2 ? 1 : [continue]}}]]
+      puts "balance: [llength $sorted] groups, means [format %.1f [lindex $sorted 0]] to [format %.1f [lindex $sorted end]] ps, $late later than the target"
     }
     set added 0
     dict for {input mean} $means {
@@ -321,7 +473,7 @@ proc balance {leaves gates} {
       for {set k 0} {$k < $count} {incr k} {
         set net [[[sta::sta_to_db_pin [get_pins $load]] getNet] getName]
         set inserted [insert_buffer -buffer_cell $::delay_buffer -net $net -load_pins [list $load] \
-          -location $location -buffer_name clk_delay -net_name clk_delay]
+          -location $location -buffer_name clk_delay_buf -net_name clk_delay_net]
         set load [get_full_name $inserted]/A
         incr added
       }
@@ -334,8 +486,10 @@ proc balance {leaves gates} {
 }
 set delay_buffer $::env(CTS_DELAY_BUFFER)
 set step $::env(CTS_DELAY_STEP_PS)
-balance $clock_leaves $gates
-balance [lindex [tree_nets [lindex $roots 1]] 1] {}
+if {$::env(CTS_BALANCE) eq "own"} {
+  balance $clock_leaves $gates
+  balance [lindex [tree_nets [lindex $roots 1]] 1] {}
+}
 
 # Forward chains back on their clock ports
 foreach iterm $forward_inputs {

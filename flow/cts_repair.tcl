@@ -6,15 +6,21 @@ source flow/report.tcl
 # tree in place
 set ::clock_tree_built 1
 load_checkpoint $out/cts.odb
+source flow/tree_constraints.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 
-# SLVT is free from here on, within its share of the cells
+# SLVT is free from here on, within its share of the cells, and so are the kit's delay cells for
+# hold: the east outputs hold until the abutted copy's late clock, over 150 ps at FF, which
+# plain buffers would need about ten cells a bit for
 unset_dont_use $::env(SLVT_CELLS)
+unset_dont_use $::env(HOLD_CELLS)
 
 # Slew, capacitance and fanout, then setup, then hold at both corners
 repair_design
+east_output_budget 700
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -skip_gate_cloning
+east_output_budget 550
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
 detailed_placement

@@ -3,8 +3,7 @@ source flow/load.tcl
 set ::clock_tree_built 1
 load_checkpoint $out/global_route.odb
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $out/route_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $out/route_drc.rpt -save_guide_updates -verbose 1
 
 # The router's own count of what it left, and antennas
 set violations [detailed_route_num_drvs]

@@ -3,9 +3,11 @@ source flow/load.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
 load_checkpoint $out/filled.odb
+source flow/tree_constraints.tcl
 set block [ord::get_db_block]
 
 # Extracted parasitics, one read for each corner
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/eco_before.spef
 foreach corner {ss ff} {
@@ -23,8 +25,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 unset_dont_use $::env(SLVT_CELLS)
+unset_dont_use $::env(HOLD_CELLS)
 repair_design
+east_output_budget 700
 repair_timing -setup -skip_gate_cloning
+east_output_budget 550
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
 # Only new and resized cells move: the others are locked while the placer legalizes
@@ -65,8 +70,7 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $out/eco_drc.rpt -verbose 1
+detailed_route -output_drc $out/eco_drc.rpt -verbose 1
 puts "router_violations [detailed_route_num_drvs]"
 
 filler_placement $::env(FILL_CELLS)

@@ -3,6 +3,7 @@ source flow/load.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
 load_checkpoint $out/$::env(FINAL_SOURCE).odb
+source flow/tree_constraints.tcl
 
 # The database and DEF are written before extraction, which drops the router's patches
 write_db $out/final.odb
@@ -10,6 +11,7 @@ write_def $out/final.def
 write_verilog $out/final.v
 
 # Extracted timing, one SPEF read for each corner
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/final.spef
 foreach corner {ss ff} {

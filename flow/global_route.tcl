@@ -3,7 +3,11 @@ source flow/load.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
 load_checkpoint $out/cts_repaired.odb
+source flow/tree_constraints.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+unset_dont_use $::env(SLVT_CELLS)
+unset_dont_use $::env(HOLD_CELLS)
 
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -18,7 +22,9 @@ report_wns -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
+east_output_budget 700
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -skip_gate_cloning
+east_output_budget 550
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 check_placement -verbose
