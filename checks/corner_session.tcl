@@ -28,10 +28,21 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
+  # The extraction reaches the timer only through a SPEF
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  file mkdir $::env(CHECK_OUT)
+  set spef [file join $::env(CHECK_OUT) parasitics_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   set parasitics extracted
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement, since the layout is not routed"
 }
+
+# A first timing update started from a port's arrival crashed the timer after a SPEF was read, so
+# the whole design is timed once here
+sta::worst_slack_cmd max

@@ -35,14 +35,21 @@ foreach net [$block getNets] {
     break
   }
 }
+set_propagated_clock [all_clocks]
 if {$routed} {
+  # The extraction reaches the timer only through a SPEF
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  file mkdir $::env(CHECK_OUT)
+  set spef [file join $::env(CHECK_OUT) parasitics_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
   puts "ir_layers: estimate, the layout is not routed and wire loads come from placement"
 }
-set_propagated_clock [all_clocks]
 
 # Cell power from the sign-off power run, else vectorless
 if {[file readable $::env(SIGNOFF_POWER)]} {

@@ -43,7 +43,9 @@ HOLD_CELLS           ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75
 ROUTE_ADJUSTMENTS    ?= M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15
 
 # Fill
-FILL_CELLS           ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# The filler placer matches each gap to the threshold implant of its neighbours, so every Vt in use
+# needs its own fillers
+FILL_CELLS           ?= $(foreach t,$(VT_TAGS),FILLER_ASAP7_75t_$(t) FILLERxp5_ASAP7_75t_$(t))
 
 # Final views
 KLAYOUT_TECH         ?= $(PLATFORM_DIR)/KLayout/asap7.lyt

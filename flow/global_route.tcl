@@ -16,11 +16,11 @@ global_route -congestion_iterations 100 -congestion_report_file $out/congestion.
 
 # Repair against routed parasitics
 # Routed wires are longer than the placement estimate, so slew, setup and hold are repaired once
-# more, and only the nets that changed are routed again.
+# more and the design is routed again. The incremental mode of the global router stopped inside
+# this repair (GRT-0228, an edge usage of 65535), so the second route is a whole one.
 estimate_parasitics -global_routing
 report_wns -digits 1
 report_worst_slack -min -digits 1
-global_route -start_incremental
 repair_design
 east_output_budget 700
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -skip_gate_cloning
@@ -28,7 +28,7 @@ east_output_budget 550
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+global_route -congestion_iterations 100 -congestion_report_file $out/congestion_repair.rpt -verbose
 
 # ASAP7 has no antenna rules, so this reports nothing to repair
 check_antennas
