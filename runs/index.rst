@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow that decided something. Timing is at SS in ``func`` (setup) and
 FF (hold), with scan flip-flops, clock gates, 5% derates (10% on the SRAMs, whose views are typical
 only) and 30 ps of setup uncertainty. Before the clock tree, clocks are ideal and the figures use
-placement parasitics, so they are estimates. Overflow and DRC figures need routing.
+placement parasitics, so they are estimates. Overflow and DRC figures need routing. Sign-off
+figures are the ``signoff`` command's, worst over its corners.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +76,36 @@ placement parasitics, so they are estimates. Overflow and DRC figures need routi
      - 73,419 with taps
      - not recorded
      - ``cts-trial.rst``
+   * - clock-tree
+     - 789f33b (placement), tree stage of 81cfd22
+     - clock tree and repair
+     - -75.1
+     - -3,357.2
+     - -49.8
+     - not run
+     - not run
+     - 61,077
+     - not recorded
+     - ``clock-tree.rst``
+   * - east-interface
+     - 81cfd22 with an RTL change not in the repository
+     - clock tree and repair
+     - -110.6
+     - -11,103
+     - -91.7
+     - not run
+     - not run
+     - 61,234
+     - not recorded
+     - ``east-interface.rst``
+   * - first-pass
+     - fa5db25 (RTL), flow of the record's commit
+     - routed, filled, GDS, sign-off
+     - -77.1 (sign-off)
+     - -4,090.6 (flow)
+     - -120.1 at TT, -102.9 at FF (sign-off)
+     - none
+     - 0 (router); sign-off drc passes
+     - 61,925
+     - 9,285 cells (sign-off)
+     - ``first-pass.rst``
