@@ -8,7 +8,7 @@ second global route after repair is a whole route, because the incremental mode 
     [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (240, 5) usage=65535 limit=3300
 
 and the filler list names fillers of all three Vt, because the filler placer stopped with
-``[ERROR DPL-0050] No fillers found for RVTN``. Both are in the commit of this record. Eight threads
+``[ERROR DPL-0050] No fillers found for RVTN``. Both are in 8230b4c. Eight threads
 throughout; the clock tree is the chosen one of ``clock-tree.rst``.
 
 .. image:: layout.png

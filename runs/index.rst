@@ -99,7 +99,7 @@ figures are the ``signoff`` command's, worst over its corners.
      - not recorded
      - ``east-interface.rst``
    * - first-pass
-     - fa5db25 (RTL), flow of the record's commit
+     - fa5db25 (RTL), 8230b4c (flow)
      - routed, filled, GDS, sign-off
      - -77.1 (sign-off)
      - -4,090.6 (flow)

@@ -37,7 +37,7 @@ interface needs a change (runs/east-interface.rst).
 | Pins | east pins on their west twins' tracks and layers | 1,002 ports on their edges, 458 pairs matched | first-pass |
 | Scan | eight `clk` chains within one flip-flop, one `cfg_clk` chain | 8 x 1,246 or 1,247 and 136; shift simulation passes through all nine | first-pass |
 
-Run first-pass used the RTL of fa5db25 and the flow of the commit that added its record; figures
+Run first-pass used the RTL of fa5db25 and the flow of 8230b4c; figures
 at SS and FF are from the sign-off command or from the own checks on the extracted layout.
 
 ## Tools
