@@ -9,7 +9,7 @@ set_clock_uncertainty -hold 8 [get_clocks {clk cfg_clk}]
 # Forwarded clocks for the abutted copy
 # clk and cfg_clk pass through their own buffers to the east edge, apart from the tree. Each
 # forward is a generated clock on its port, so it is timed as a clock path and no data path ends
-# there. The east port budgets assume at most 100 ps for it at SS.
+# there. The east port budgets below bound its delay.
 create_generated_clock -name east_clk -source [get_ports clk] -divide_by 1 [get_ports east_clk]
 create_generated_clock -name east_cfg_clk -source [get_ports cfg_clk] -divide_by 1 [get_ports east_cfg_clk]
 set_clock_uncertainty -setup 30 [get_clocks {east_clk east_cfg_clk}]

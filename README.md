@@ -67,7 +67,7 @@ prints the sign-off verdict. Only SIGNOFF PASS is signed off; the own checks nev
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, global placement, chain stitching, placement repair |
 | `make cts cts_repair global_route detail_route fill final` | clock tree, repair, routing, fill, final database, DEF, netlist, SPEF and GDS |
-| `make eco` | timing repair on the routed database (`make final FINAL_SOURCE=eco` writes its views) |
+| `make eco` | timing repair on the routed database (`make final FINAL_SOURCE=eco` writes its views); not yet run |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks of targets that `signoff` does not measure (`checks/`) |
 | `make checks-faults` | each own check on a bad input, which it must fail |
