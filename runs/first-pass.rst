@@ -120,7 +120,9 @@ Own checks
      -
      - 3% (2% designed)
 
-Scan shift passed through all nine chains (8 x 1,246 or 1,247 and 136), the four-state reset run
+Each of the eight checks with a bad input (a broken chain, a limit one unit under the measured
+figure, a swapped Vt, a taller die, a smaller floorplan, a moved east pin) failed on it as it
+must. Scan shift passed through all nine chains (8 x 1,246 or 1,247 and 136), the four-state reset run
 passed, the SLVT share is 5.95%, the outline is exact (232.2 x 116.1 um, 56.14% at the
 floorplan), and all 1,002 ports are on their edges with the 458 east pins on their west twins'
 tracks.
