@@ -167,7 +167,8 @@ way.
      - A descriptor accepted at the edge where the last window beat ahead of it leaves east would
        wait forever if that beat were counted as still ahead.
      - minor
-     - The plan states that the count is taken after the edge, without the beat that leaves.
+     - The plan states that the count includes the beat that leaves and drops it at the next edge,
+       through the registered east transfer, so the descriptor waits one cycle and no more.
      - bench run ``backpressure`` (east order check)
    * - T3
      - The interface promised a beat per cycle with the east side ready, but a burst of kept original
@@ -176,7 +177,8 @@ way.
      - The promise now holds while the own write queues have room.
      - none needed
    * - T4
-     - A descriptor beat accepted with a window beat reaches the east port two cycles later, not one.
+     - A descriptor beat accepted with a window beat does not reach the east port one cycle later, as
+       the interface promised.
      - minor
-     - The interface says so.
+     - The interface gives the exact cycle.
      - bench, east order check

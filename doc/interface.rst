@@ -140,10 +140,19 @@ Instance select
 
 Each beat carries ``*_inst``. A copy keeps a beat whose ``*_inst`` equals its ``chain_pos`` and
 ignores the others for its own use. Every accepted beat, kept or not, is presented on the east port
-in the order of acceptance, with its fields unchanged, one cycle after it was accepted when the east
-buffer is empty and, for a descriptor beat, no window or original beat is ahead of it. A descriptor beat is presented on the east port only after every window and
-original beat accepted in the same cycle or earlier has left the east port, so the neighbour never
-sees a job ahead of its data.
+in the order of acceptance, with its fields unchanged. A window or original beat is presented one
+cycle after it was accepted when its east buffer is empty. A descriptor beat is presented from the
+cycle after the latest of these edges:
+
+* the edge at which it was accepted;
+* the edge at which the descriptor beat ahead of it left the east port;
+* the edge after the one at which the last window or original beat accepted in the same cycle or
+  earlier left the east port.
+
+The neighbour therefore never sees a job ahead of its data. For example, with all east buffers
+empty and the east side ready, a descriptor beat accepted alone leaves the east port at the next
+edge, and one accepted together with a window beat leaves three edges after it was accepted, two
+after the window beat.
 
 Window write
 ------------

@@ -221,22 +221,31 @@ Pair
 
 Each copy forwards every accepted west beat unchanged to its east port through a three-entry buffer
 per bus. The buffer entry of a descriptor beat holds two small counts (0 to 3), the window and
-original beats still held in their east buffers after the edge at which it was accepted, a beat
-leaving east at that edge not counted and a beat accepted at that edge counted. Each count
-falls as those beats leave, and ``east_dsc_valid`` may rise only when both are zero.
+original beats held in their east buffers before the edge at which it was accepted plus any beat
+accepted at that edge. A beat leaving east at that edge is still counted. The window and original
+buffers register their east transfers, and each count falls one edge after those beats leave, so
+``east_dsc_valid`` may rise only when both counts are zero. The descriptor therefore leaves east
+one cycle later than the beats ahead of it would allow, and the window and original east readies
+never reach the descriptor buffer.
 
 The west ready of a bus is computed from the beats its east buffer holds and the beat accepted at
 the edge, without the beat leaving east at that edge. The east ready inputs arrive late at the far
 edge of the macro (see Timing budgets), so they feed only the east buffers and never cross to the
 west readies. The third entry makes up for this pessimism, so a bus keeps one beat per cycle while
-its east side is ready, apart from descriptor beats that the counts hold back.
+its east side is ready, apart from descriptor beats that the counts hold back. With a window beat
+accepted in every cycle, for example, the descriptor bus takes three beats in five cycles.
 
-Inside a buffer the entries are written in place at a write pointer and leave at a read pointer,
-so an entry loads only from the west side. The descriptor counts are kept as thermometer codes,
-and a beat leaving east shifts them by one place. Each east ready only selects between values
-prepared from registers, and it reaches the read pointer, the level, the counts and the east valid
-through a few gates. The east data outputs take the head entry through a select after the
-flip-flops, which their output delay allows.
+The head beat of each buffer sits in a register of its own, which drives the east outputs with
+no logic after the flip-flops, and the two beats behind it wait in entries written in place at a
+write pointer. The head loads when it is empty or its beat leaves, from the oldest entry behind it
+or else straight from the west. A beat accepted into an empty buffer is therefore presented at
+the next edge. The descriptor counts are kept as thermometer codes, and a registered
+east transfer shifts them by one place. Each east ready is only the last select in front of its
+own buffer's head, level, read pointer, east valid and registered transfer.
+
+Because the east outputs come straight from flip-flops, nearly all of the 420 ps that their output
+delay leaves at SS is free for the hold delay of the abutted copy (see Timing budgets). An earlier
+buffer that presented the head through a three-way select after the flip-flops left no such room.
 
 The register request goes east only from the copy with ``chain_pos`` 0 and only for addresses with
 bit 7 set, so the last copy never forwards and its tied-low ``east_cfg_ack`` cannot hang an access.
@@ -307,7 +316,9 @@ at most 160 ps at SS and 125 ps at FF), so its east ready and register inputs ge
 and the east data outputs must hold until d plus 30 ps after the mean clock. Sign-off times one
 corner a session and takes that corner's bound; the flow, with both corners loaded, takes the SS
 bound for setup and the FF bound for hold. The east outputs' hold is met with the kit's delay
-cells (HB1xp67 to HB4xp67), which synthesis leaves out and hold repair may use.
+cells (HB1xp67 to HB4xp67), which synthesis leaves out and hold repair may use. At FF the path from a
+head flip-flop to the pin takes about 40 ps, so about 130 ps of delay cells (about 220 ps at SS)
+go in front of each east output, to hold 155 ps and the 8 ps hold uncertainty past the mean clock.
 
 Hold is checked at FF with 8 ps uncertainty. The window SRAM inputs need about 50 ps of hold.
 
@@ -320,6 +331,12 @@ before the first command (store, fence check, slot start), and the last candidat
 prediction is out in c36 and the last residual beat in c37. The SATD is out at most 14 cycles later,
 the best cost 3 cycles after that and the result register one more, which is c55. The total is at
 most ``8 + T (S N - 1) + 56 = T S N + 32`` cycles, 16 inside the bound of ``T S N + 48``.
+
+The bound counts from the copy's own west port, and a copy's own descriptor beats never pass its
+east buffer. For the encoder, a job of the second copy of a pair is later by the time its last
+descriptor beat spends in the first copy's east buffer. That is one cycle when no window or original
+beat is ahead of it, and three when a window beat was accepted with it (see Pair), which the 16
+spare cycles cover.
 
 Memories
 --------
@@ -398,8 +415,8 @@ The C model in ``model/`` implements the interface's computation and writes the 
 the interface page alone. It plays the encoder on the west, the register host on ``cfg_clk`` and the
 neighbour copy on the east, compares every result with the model's, and asserts every job's latency
 against ``T (S N + 1) + 16``. Every accepted west beat is checked on the east port, in order and
-unchanged, and no descriptor beat may appear there before the window and original beats accepted
-with it or before it.
+unchanged, and each descriptor beat must appear there in exactly the cycle that the interface
+gives, which is never before the window and original beats accepted with it or before it.
 
 .. list-table::
    :header-rows: 1
@@ -418,8 +435,13 @@ with it or before it.
      - a fifth load into slot 0; the write fence at the worst alignment behind a running job
    * - ``chain``
      - ``chain_pos`` 1, kept and forwarded beats, the register forward rule
-   * - ``core_reset``, ``cfg_reset``
-     - each reset alone in mid-traffic with valid high, an access in the first cycle after release
+   * - ``core_reset``
+     - a core reset in mid-traffic with valid high and an access in the first cycle after release,
+       then a reset behind a running job with the next load under way, after which the slots written
+       before it are read without a reload and every west ready is up at the first edge allowed
+   * - ``cfg_reset``
+     - a register-port reset during a local or forwarded access while jobs run, and an access in the
+       first cycle after release
    * - ``regs``
      - the register map, malformed descriptors, a descriptor beyond the credit
    * - ``workload``
@@ -441,3 +463,8 @@ Known weaknesses of the bench:
 * The 15-cycle idle of the core side of the status handshake after a core reset protects against
   an acknowledge still in flight, which a zero-delay simulation with these clock ratios does not
   produce, so a mutant that removes it survives.
+* The reset of the original-row take (``org_take`` in the sequencer) cannot be seen at the ports. A
+  core reset that lands on an original read lets a copy without this reset load one more row into
+  the residual stage, but the command pipeline restarts from a job's first row, and every output
+  row loads its own original row before its residual is formed. The extra row is never used, so a
+  mutant that removes this reset survives.

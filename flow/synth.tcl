@@ -19,6 +19,11 @@ if {[info exists ::env(LANES)]} {
 read_slang --top $top --ignore-assertions -D SYNTHESIS {*}$overrides {*}[dict get $design files]
 hierarchy -check -top $top
 
+# Registers that happen to be equal stay apart, such as the two lists' command and valid
+# pipelines (cmd0_valid and cmd1_valid). Merged, they would keep only one RTL name, and the
+# comparison with the RTL could then neither pair the others nor prove what they feed.
+setattr -set keep 1 {t:$*dff*}
+
 # Generic synthesis, flat
 synth -top $top -flatten -noabc
 

@@ -1,8 +1,10 @@
-// Three-entry buffer of one bus towards the east port. A beat is written in place at the write
-// pointer and leaves from the read pointer, so the entries load only from the west side and the
-// east ready reaches nothing but the read pointer, the level and the east valid. Room is judged
-// without the east transfer at this edge, so no east ready input reaches the west ready, and the
-// third entry keeps full throughput.
+// Three-beat buffer of one bus towards the east port. The head beat sits in its own register,
+// which drives the east outputs with no logic after the flip-flops, so the hold delay that the
+// abutted copy needs fits in front of the pins. Beats behind the head wait in two entries written
+// in place. The east ready only selects the head's next value and steps the level, the read
+// pointer, the east valid and the registered transfer that the descriptor buffer counts. Room is
+// judged without the east transfer at this edge, so no east ready input reaches the west ready,
+// and the third beat keeps full throughput.
 module smvd_east_buffer #(
   parameter WIDTH = 8
 ) (
@@ -14,20 +16,20 @@ module smvd_east_buffer #(
   input [WIDTH-1:0] push_data,
   output room,
   output reg [1:0] level,
+  output reg left,
   output reg out_valid,
-  output [WIDTH-1:0] out_data,
+  output reg [WIDTH-1:0] out_data,
   input out_ready
 );
 
-  reg [2:0] write_select;
-  reg [2:0] read_select;
+  reg write_select;
+  reg read_select;
   reg [WIDTH-1:0] first_data;
   reg [WIDTH-1:0] second_data;
-  reg [WIDTH-1:0] third_data;
 
+  wire head_clk;
   wire first_clk;
   wire second_clk;
-  wire third_clk;
 
   // Level after this edge. The east transfer only selects between two precomputed values,
   // because the east ready arrives late in the cycle.
@@ -38,15 +40,34 @@ module smvd_east_buffer #(
   // Room for one more after this edge even if no beat leaves east
   assign room = ~(level[1] & (level[0] | push));
 
+  // A pushed beat is written behind the head whenever the head is taken. When the only beat
+  // leaves at the same edge, the pushed beat goes to the head instead, and the write pointer
+  // stays, so the entry written in passing is free again.
+  wire head_taken = level != 2'd0;
+  wire behind_push = push & head_taken;
+
+  // Next state without and with an east transfer at this edge. The nets are kept so that
+  // synthesis leaves the east ready as the last select in front of each flip-flop, since it
+  // arrives about 700 ps into the cycle.
+  (* keep *) wire [1:0] level_stay = level_pushed;
+  (* keep *) wire [1:0] level_leave = level_popped;
+  (* keep *) wire write_stay = behind_push ^ write_select;
+  (* keep *) wire write_leave = (behind_push & (level != 2'd1)) ^ write_select;
+  (* keep *) wire read_leave = level[1] ^ read_select;
+  (* keep *) wire valid_stay = level_pushed != 2'd0;
+  (* keep *) wire valid_leave = level_pushed[1];
+
   always @(posedge clk) begin
     if (!rst_n) begin
       level <= 2'd0;
-      write_select <= 3'b001;
-      read_select <= 3'b001;
+      write_select <= 1'b0;
+      read_select <= 1'b0;
+      left <= 1'b0;
     end else begin
-      level <= pop ? level_popped : level_pushed;
-      write_select <= push ? {write_select[1:0], write_select[2]} : write_select;
-      read_select <= pop ? {read_select[1:0], read_select[2]} : read_select;
+      level <= pop ? level_leave : level_stay;
+      write_select <= pop ? write_leave : write_stay;
+      read_select <= pop ? read_leave : read_select;
+      left <= pop;
     end
   end
 
@@ -56,29 +77,22 @@ module smvd_east_buffer #(
     if (!rst_port_n)
       out_valid <= 1'b0;
     else
-      out_valid <= pop ? level_pushed[1] : (level_pushed != 2'd0);
+      out_valid <= pop ? valid_leave : valid_stay;
   end
 
-  // Entries
+  // Entries behind the head
   smvd_clock_gate u_first_gate (
     .clk(clk),
-    .enable(push & write_select[0]),
+    .enable(behind_push & ~write_select),
     .test_enable(scan_en),
     .gated_clk(first_clk)
   );
 
   smvd_clock_gate u_second_gate (
     .clk(clk),
-    .enable(push & write_select[1]),
+    .enable(behind_push & write_select),
     .test_enable(scan_en),
     .gated_clk(second_clk)
-  );
-
-  smvd_clock_gate u_third_gate (
-    .clk(clk),
-    .enable(push & write_select[2]),
-    .test_enable(scan_en),
-    .gated_clk(third_clk)
   );
 
   always @(posedge first_clk) begin
@@ -89,13 +103,22 @@ module smvd_east_buffer #(
     second_data <= push_data;
   end
 
-  always @(posedge third_clk) begin
-    third_data <= push_data;
-  end
+  // Head. It loads when it is empty or its beat leaves, from the oldest entry behind it or else
+  // from the west. The east ready reaches the head only through its clock gate's enable. The
+  // clock tree copies that gate for every 16 flip-flops, so the ready drives about ten enables
+  // instead of a select on every bit.
+  wire [WIDTH-1:0] behind_data = read_select ? second_data : first_data;
+  wire refill = pop | ~head_taken;
 
-  // Head entry. The east data outputs have enough output delay for this select.
-  assign out_data = ({WIDTH{read_select[0]}} & first_data)
-                  | ({WIDTH{read_select[1]}} & second_data)
-                  | ({WIDTH{read_select[2]}} & third_data);
+  smvd_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(refill),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always @(posedge head_clk) begin
+    out_data <= level[1] ? behind_data : push_data;
+  end
 
 endmodule

@@ -1,7 +1,8 @@
 // West readies and east copies of the window, original and descriptor buses. Every accepted
 // west beat enters the three-entry east buffer of its bus, and a beat whose instance matches
 // chain_pos is also handed to this copy's queues in the cycle it is accepted. A descriptor beat
-// leaves east only after the window and original beats accepted with it or before it.
+// leaves east only after the window and original beats accepted with it or before it, which it
+// learns one edge late from registered transfers, so each east ready stays inside its own buffer.
 module smvd_east_copy (
   input clk,
   input rst_port_n,
@@ -59,6 +60,8 @@ module smvd_east_copy (
   wire dsc_buffer_room;
   wire [1:0] win_level;
   wire [1:0] org_level;
+  wire win_left;
+  wire org_left;
 
   // West transfers
   wire win_take = win_valid & win_ready;
@@ -91,6 +94,7 @@ module smvd_east_copy (
     .push_data({win_inst, win_bank, win_addr, win_data}),
     .room(win_buffer_room),
     .level(win_level),
+    .left(win_left),
     .out_valid(east_win_valid),
     .out_data({east_win_inst, east_win_bank, east_win_addr, east_win_data}),
     .out_ready(east_win_ready)
@@ -107,6 +111,7 @@ module smvd_east_copy (
     .push_data({org_inst, org_addr, org_data}),
     .room(org_buffer_room),
     .level(org_level),
+    .left(org_left),
     .out_valid(east_org_valid),
     .out_data({east_org_inst, east_org_addr, east_org_data}),
     .out_ready(east_org_ready)
@@ -123,10 +128,10 @@ module smvd_east_copy (
     .push_data({dsc_inst, dsc_last, dsc_data}),
     .window_level(win_level),
     .window_push(win_take),
-    .window_left(east_win_valid & east_win_ready),
+    .window_left(win_left),
     .original_level(org_level),
     .original_push(org_take),
-    .original_left(east_org_valid & east_org_ready),
+    .original_left(org_left),
     .room(dsc_buffer_room),
     .out_valid(east_dsc_valid),
     .out_data({east_dsc_inst, east_dsc_last, east_dsc_data}),

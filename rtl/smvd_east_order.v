@@ -1,8 +1,10 @@
-// Three-entry east buffer of the descriptor bus. Each entry also holds the number of window and
-// original beats (up to three each) still held in their east buffers after the edge at which it
-// was accepted. The counts fall as those beats leave on the east port, and the east valid rises
-// only for a head entry whose counts are both zero. Entries stay in place behind read and write
-// pointers, and every east transfer only selects between values prepared from registers.
+// Three-beat east buffer of the descriptor bus. Each beat also carries the number of window and
+// original beats (up to three each) ahead of it, those held in their east buffers before the edge
+// at which it was accepted and those accepted at that edge. The counts fall one edge after those
+// beats leave on the east port, and the east valid rises only for a head beat whose counts are
+// both zero. As in the other east buffers, the head sits in its own register that drives the east
+// outputs directly, two entries behind it are written in place, and only this bus's own east
+// ready reaches the level, the pointers, the head and the valid.
 module smvd_east_order #(
   parameter WIDTH = 66
 ) (
@@ -20,28 +22,27 @@ module smvd_east_order #(
   input original_left,
   output room,
   output reg out_valid,
-  output [WIDTH-1:0] out_data,
+  output reg [WIDTH-1:0] out_data,
   input out_ready
 );
 
   reg [1:0] level;
-  reg [2:0] write_select;
-  reg [2:0] read_select;
+  reg write_select;
+  reg read_select;
   reg [WIDTH-1:0] first_data;
   reg [WIDTH-1:0] second_data;
-  reg [WIDTH-1:0] third_data;
+  reg [2:0] head_window;
+  reg [2:0] head_original;
   reg [2:0] first_window;
   reg [2:0] first_original;
   reg [2:0] second_window;
   reg [2:0] second_original;
-  reg [2:0] third_window;
-  reg [2:0] third_original;
 
+  wire head_clk;
   wire first_clk;
   wire second_clk;
-  wire third_clk;
 
-  // Level and pointers
+  // Level and pointers, as in the other east buffers
   wire pop = out_valid & out_ready;
   wire [1:0] level_pushed = level + {1'b0, push};
   wire [1:0] level_popped = level_pushed - 2'd1;
@@ -49,21 +50,36 @@ module smvd_east_order #(
   // Room for one more after this edge even if no beat leaves east
   assign room = ~(level[1] & (level[0] | push));
 
+  wire head_taken = level != 2'd0;
+  wire behind_push = push & head_taken;
+  wire first_load = behind_push & ~write_select;
+  wire second_load = behind_push & write_select;
+
+  // Next state without and with an east transfer at this edge, kept as nets so that the late
+  // east ready stays the last select in front of each flip-flop
+  (* keep *) wire [1:0] level_stay = level_pushed;
+  (* keep *) wire [1:0] level_leave = level_popped;
+  (* keep *) wire write_stay = behind_push ^ write_select;
+  (* keep *) wire write_leave = (behind_push & (level != 2'd1)) ^ write_select;
+  (* keep *) wire read_leave = level[1] ^ read_select;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       level <= 2'd0;
-      write_select <= 3'b001;
-      read_select <= 3'b001;
+      write_select <= 1'b0;
+      read_select <= 1'b0;
     end else begin
-      level <= pop ? level_popped : level_pushed;
-      write_select <= push ? {write_select[1:0], write_select[2]} : write_select;
-      read_select <= pop ? {read_select[1:0], read_select[2]} : read_select;
+      level <= pop ? level_leave : level_stay;
+      write_select <= pop ? write_leave : write_stay;
+      read_select <= pop ? read_leave : read_select;
     end
   end
 
   // Counts are kept as thermometer codes (bit i set for more than i beats), so a beat leaving
-  // east is a one-place shift. Each east transfer is then the last select of a two-way mux,
-  // because the east readies arrive late in the cycle.
+  // east is a one-place shift. The window and original transfers arrive registered, one edge
+  // late, which keeps their east readies away from this buffer. A new beat therefore counts
+  // the beats held before this edge and the one accepted at it, including a beat that leaves
+  // east at this edge, and the shift takes that beat off at the next edge.
   wire [2:0] window_ahead = {window_level[1] & (window_level[0] | window_push),
                              window_level[1] | (window_level[0] & window_push),
                              (window_level != 2'd0) | window_push};
@@ -71,75 +87,58 @@ module smvd_east_order #(
                                original_level[1] | (original_level[0] & original_push),
                                (original_level != 2'd0) | original_push};
 
-  wire first_load = push & write_select[0];
-  wire second_load = push & write_select[1];
-  wire third_load = push & write_select[2];
+  wire [2:0] head_window_left = window_left ? head_window >> 1 : head_window;
+  wire [2:0] head_original_left = original_left ? head_original >> 1 : head_original;
+  wire [2:0] first_window_left = window_left ? first_window >> 1 : first_window;
+  wire [2:0] first_original_left = original_left ? first_original >> 1 : first_original;
+  wire [2:0] second_window_left = window_left ? second_window >> 1 : second_window;
+  wire [2:0] second_original_left = original_left ? second_original >> 1 : second_original;
 
-  wire [2:0] first_window_stay = first_load ? window_ahead : first_window;
-  wire [2:0] first_original_stay = first_load ? original_ahead : first_original;
-  wire [2:0] second_window_stay = second_load ? window_ahead : second_window;
-  wire [2:0] second_original_stay = second_load ? original_ahead : second_original;
-  wire [2:0] third_window_stay = third_load ? window_ahead : third_window;
-  wire [2:0] third_original_stay = third_load ? original_ahead : third_original;
+  // Counts of the oldest beat behind the head, or of the pushed beat, for a head that refills
+  wire [2:0] behind_window = read_select ? second_window_left : first_window_left;
+  wire [2:0] behind_original = read_select ? second_original_left : first_original_left;
+  (* keep *) wire [2:0] refill_window = level[1] ? behind_window : window_ahead;
+  (* keep *) wire [2:0] refill_original = level[1] ? behind_original : original_ahead;
+  wire refill = pop | ~head_taken;
+  (* keep *) wire [2:0] window_stay = head_taken ? head_window_left : refill_window;
+  (* keep *) wire [2:0] original_stay = head_taken ? head_original_left : refill_original;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      head_window <= 3'd0;
+      head_original <= 3'd0;
       first_window <= 3'd0;
       first_original <= 3'd0;
       second_window <= 3'd0;
       second_original <= 3'd0;
-      third_window <= 3'd0;
-      third_original <= 3'd0;
     end else begin
-      first_window <= window_left ? first_window_stay >> 1 : first_window_stay;
-      first_original <= original_left ? first_original_stay >> 1 : first_original_stay;
-      second_window <= window_left ? second_window_stay >> 1 : second_window_stay;
-      second_original <= original_left ? second_original_stay >> 1 : second_original_stay;
-      third_window <= window_left ? third_window_stay >> 1 : third_window_stay;
-      third_original <= original_left ? third_original_stay >> 1 : third_original_stay;
+      head_window <= pop ? refill_window : window_stay;
+      head_original <= pop ? refill_original : original_stay;
+      first_window <= first_load ? window_ahead : first_window_left;
+      first_original <= first_load ? original_ahead : first_original_left;
+      second_window <= second_load ? window_ahead : second_window_left;
+      second_original <= second_load ? original_ahead : second_original_left;
     end
   end
 
-  // Counts of the head now and of the entry behind it
-  wire [2:0] next_select = {read_select[1:0], read_select[2]};
+  // East valid once nothing is ahead of the head after this edge, for the head if it stays and
+  // for its successor if it leaves. Only this bus's own transfer selects late. The level stays
+  // zero until the logic has left reset, so the valid needs no rst_n term of its own.
+  wire head_clear = ~head_window_left[0] & ~head_original_left[0];
+  wire behind_clear = ~behind_window[0] & ~behind_original[0];
+  wire pushed_clear = push & ~window_ahead[0] & ~original_ahead[0];
 
-  wire [1:0] head_window = ({2{read_select[0]}} & first_window[1:0])
-                         | ({2{read_select[1]}} & second_window[1:0])
-                         | ({2{read_select[2]}} & third_window[1:0]);
-  wire [1:0] head_original = ({2{read_select[0]}} & first_original[1:0])
-                           | ({2{read_select[1]}} & second_original[1:0])
-                           | ({2{read_select[2]}} & third_original[1:0]);
-  wire [1:0] behind_window = ({2{next_select[0]}} & first_window[1:0])
-                           | ({2{next_select[1]}} & second_window[1:0])
-                           | ({2{next_select[2]}} & third_window[1:0]);
-  wire [1:0] behind_original = ({2{next_select[0]}} & first_original[1:0])
-                             | ({2{next_select[1]}} & second_original[1:0])
-                             | ({2{next_select[2]}} & third_original[1:0]);
-
-  // Low two count bits of the head after this edge, before the window and original transfers.
-  // An empty buffer takes the pushed entry, and no entry at all reads as a count of three,
-  // which never clears in one edge.
-  wire [1:0] stay_window = (level != 2'd0) ? head_window : (push ? window_ahead[1:0] : 2'b11);
-  wire [1:0] stay_original = (level != 2'd0) ? head_original : (push ? original_ahead[1:0] : 2'b11);
-  wire [1:0] fall_window = level[1] ? behind_window : (push ? window_ahead[1:0] : 2'b11);
-  wire [1:0] fall_original = level[1] ? behind_original : (push ? original_ahead[1:0] : 2'b11);
-
-  wire [1:0] next_window = pop ? fall_window : stay_window;
-  wire [1:0] next_original = pop ? fall_original : stay_original;
-
-  // East valid once nothing is ahead of the head. The entries stay empty until the logic has
-  // left reset, so the valid needs no rst_n term of its own.
-  wire window_clear = window_left ? ~next_window[1] : ~next_window[0];
-  wire original_clear = original_left ? ~next_original[1] : ~next_original[0];
+  (* keep *) wire stay_clear = head_taken ? head_clear : pushed_clear;
+  (* keep *) wire fall_clear = level[1] ? behind_clear : pushed_clear;
 
   always @(posedge clk) begin
     if (!rst_port_n)
       out_valid <= 1'b0;
     else
-      out_valid <= window_clear & original_clear;
+      out_valid <= pop ? fall_clear : stay_clear;
   end
 
-  // Entries
+  // Entries behind the head
   smvd_clock_gate u_first_gate (
     .clk(clk),
     .enable(first_load),
@@ -154,13 +153,6 @@ module smvd_east_order #(
     .gated_clk(second_clk)
   );
 
-  smvd_clock_gate u_third_gate (
-    .clk(clk),
-    .enable(third_load),
-    .test_enable(scan_en),
-    .gated_clk(third_clk)
-  );
-
   always @(posedge first_clk) begin
     first_data <= push_data;
   end
@@ -169,13 +161,19 @@ module smvd_east_order #(
     second_data <= push_data;
   end
 
-  always @(posedge third_clk) begin
-    third_data <= push_data;
-  end
+  // Head, loaded when it is empty or its beat leaves. As in the other east buffers, the east
+  // ready reaches the head data only through the clock gate's enable.
+  wire [WIDTH-1:0] behind_data = read_select ? second_data : first_data;
 
-  // Head entry. The east data outputs have enough output delay for this select.
-  assign out_data = ({WIDTH{read_select[0]}} & first_data)
-                  | ({WIDTH{read_select[1]}} & second_data)
-                  | ({WIDTH{read_select[2]}} & third_data);
+  smvd_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(refill),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always @(posedge head_clk) begin
+    out_data <= level[1] ? behind_data : push_data;
+  end
 
 endmodule

@@ -63,7 +63,7 @@
   } east_original_t;
 
   typedef struct packed {
-    longint      due;
+    longint      accepted;
     longint      window_needed;
     longint      original_needed;
     logic        inst;
@@ -129,6 +129,10 @@
   longint east_window_done = 0;
   longint east_original_done = 0;
   longint east_descriptor_done = 0;
+  longint east_window_previous = 0;
+  longint east_original_previous = 0;
+  longint east_window_settled = 0;
+  longint east_original_settled = 0;
   bit     east_window_waiting = 1'b0;
   bit     east_original_waiting = 1'b0;
   bit     east_descriptor_waiting = 1'b0;
@@ -210,6 +214,10 @@
     east_descriptor_waiting = 1'b0;
     east_window_done = window_accepted;
     east_original_done = original_accepted;
+    east_window_previous = window_accepted;
+    east_original_previous = original_accepted;
+    east_window_settled = window_accepted;
+    east_original_settled = original_accepted;
     expected.delete();
     result_seen = 1'b0;
     result_waiting = 1'b0;
@@ -302,10 +310,16 @@
     end
   endfunction
 
-  // East port against the accepted west beats
+  // East port against the accepted west beats. A descriptor beat counts the window and original
+  // beats ahead of it one edge late, so it is checked against those that left before the
+  // previous edge.
   function automatic void monitor_east();
     bit disturbed;
     disturbed = core_disturbed(cycle);
+    east_window_settled = east_window_previous;
+    east_original_settled = east_original_previous;
+    east_window_previous = east_window_done;
+    east_original_previous = east_original_done;
 
     if (east_dsc_valid) begin
       if (east_descriptor_expect.size() == 0)
@@ -315,9 +329,9 @@
         fail($sformatf("east descriptor beat inst %b last %b data %016h, expected inst %b last %b data %016h",
                        east_dsc_inst, east_dsc_last, east_dsc_data, east_descriptor_expect[0].inst,
                        east_descriptor_expect[0].last, east_descriptor_expect[0].data));
-      if (east_window_done < east_descriptor_expect[0].window_needed || east_original_done < east_descriptor_expect[0].original_needed)
-        fail($sformatf("east descriptor beat presented ahead of window or original beats accepted before it (window %0d of %0d, original %0d of %0d left)",
-                       east_window_done, east_descriptor_expect[0].window_needed, east_original_done, east_descriptor_expect[0].original_needed));
+      if (east_window_settled < east_descriptor_expect[0].window_needed || east_original_settled < east_descriptor_expect[0].original_needed)
+        fail($sformatf("east descriptor beat presented within an edge of window or original beats accepted before it (window %0d of %0d, original %0d of %0d left)",
+                       east_window_settled, east_descriptor_expect[0].window_needed, east_original_settled, east_descriptor_expect[0].original_needed));
       if (east_dsc_ready) begin
         void'(east_descriptor_expect.pop_front());
         east_descriptor_done++;
@@ -329,8 +343,10 @@
       if (east_descriptor_waiting && !disturbed)
         fail("east_dsc_valid fell before its transfer");
       east_descriptor_waiting = 1'b0;
-      if (east_descriptor_expect.size() > 0 && east_descriptor_expect[0].due == cycle && !disturbed)
-        fail("east descriptor beat not presented one cycle after acceptance with the east buffer empty");
+      if (east_descriptor_expect.size() > 0 && east_descriptor_expect[0].accepted < cycle && !disturbed
+          && east_window_settled >= east_descriptor_expect[0].window_needed
+          && east_original_settled >= east_descriptor_expect[0].original_needed)
+        fail("east descriptor beat not presented once accepted, at the head and an edge past the beats ahead of it");
     end
 
     if (east_win_valid) begin
@@ -406,9 +422,7 @@
 
     if (dsc_valid && dsc_ready) begin
       east_descriptor_t beat;
-      bit ordered;
-      ordered = east_window_done >= window_accepted && east_original_done >= original_accepted;
-      beat.due = east_descriptor_expect.size() == 0 && ordered ? cycle + 1 : NEVER;
+      beat.accepted = cycle;
       beat.window_needed = window_accepted;
       beat.original_needed = original_accepted;
       beat.inst = dsc_inst;

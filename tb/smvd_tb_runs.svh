@@ -397,6 +397,71 @@
     wait_east_drained();
   endtask
 
+  // Core reset while a job runs and the write queues hold beats of the next load. The slots
+  // written before the reset are used again without a reload, and the interrupted load is repeated.
+  task automatic core_reset_kept(input int kept, input int running, input int loading);
+    longint fall_edge;
+    longint load_start;
+
+    // Kept slots written and drained
+    east_ready_percent = 100;
+    request_job(kept, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1);
+    request_job(running, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    wait_jobs();
+    repeat (8)
+      @(posedge clk);
+
+    // Next load under way behind the running job
+    request_job(running, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0);
+    wait_runner();
+    wait_west_idle();
+    repeat (2 * slot_cycles)
+      @(posedge clk);
+    push_load(loading, 1'b0);
+    load_start = window_accepted;
+    while (window_accepted < load_start + 80)
+      @(posedge clk);
+
+    // Original rows sent again, so that both queues are busy at the reset
+    for (int r = 0; r < original_rows; r++)
+      push_original(chain_pos, 16 * job_original_slot(loading) + r, vec_org[16 * loading + r]);
+    while (window_accepted < load_start + 96 || !(win_valid && org_valid))
+      @(posedge clk);
+
+    #(period_ns * 0.35);
+    rst_n = 1'b0;
+    core_fall = cycle;
+    core_rise = NEVER;
+    core_flush_pending = 1'b1;
+    fall_edge = cycle;
+    while (cycle <= fall_edge + 5)
+      @(posedge clk);
+
+    // Both kept slots without a reload, then the interrupted load again
+    window_queue.delete();
+    original_queue.delete();
+    descriptor_queue.delete();
+    west_abort = 1'b1;
+    @(posedge clk);
+    request_job(kept, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1);
+    request_job(running, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1);
+    request_job(loading, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1);
+    @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n = 1'b1;
+    core_rise = cycle;
+
+    // Queues and east buffers start empty, so every west ready is up at the first edge allowed
+    while (cycle != core_rise + 4) begin
+      @(posedge clk);
+      #(period_ns * 0.25);
+    end
+    if (!(win_ready && org_ready && dsc_ready))
+      fail($sformatf("west readies win %b org %b dsc %b at the first edge after core reset", win_ready, org_ready, dsc_ready));
+    wait_jobs();
+    wait_east_drained();
+  endtask
+
   task automatic run_core_reset();
     int episodes = 3;
     load_set("sizes");
@@ -407,6 +472,7 @@
     cfg_settle();
     for (int episode = 0; episode < episodes; episode++)
       core_reset_episode(episode, (4 * episode + 2) % job_count);
+    core_reset_kept(12, 13, 14);
   endtask
 
   // Register-port reset in mid-handshake while jobs run
