@@ -18,13 +18,21 @@ CTS_DELAY_STEP_PS    ?= 22
 CTS_BALANCE_ROUNDS   ?= 3
 # own: delay buffers in front of early leaf and gate groups; levels: the tree builder's own
 CTS_BALANCE          ?= own
-# Percentile of the group means that the own balancing raises the early groups to
-CTS_BALANCE_PERCENTILE ?= 75
+# Percentile of the group means that the own balancing raises the early groups to. The latest
+# groups, on the long branches to the west registers, lie above the 90th, so a higher target
+# narrows the skew without raising the insertion delay.
+CTS_BALANCE_PERCENTILE ?= 90
 # Spacing of the forward-chain repeaters, and of the trunk repeaters to the tree's root
 CTS_FORWARD_SPACING  ?= 75
 CTS_TRUNK_SPACING    ?= 120
 # Flip-flops driven by each copy of a clock gate
 CTS_GATE_SINKS       ?= 16
+# Half perimeter in um that the flip-flops of a gate copy, and of a leaf buffer, may span before
+# they are split
+CTS_GATE_SPAN        ?= 24
+CTS_LEAF_SPAN        ?= 30
+# Distance in um from the middle of its loads beyond which a tree buffer is moved there
+CTS_CENTRE_DISTANCE  ?= 20
 # Pins that a tree net may drive once gate copies are moved onto it from their leaf buffers; 0
 # moves none. Moving all of them overloaded the tree's fourth level (40 pins, 143 ps of slew), and
 # a limit of 12 moved 77 copies for no gain in skew (runs/clock-tree.rst).
@@ -34,6 +42,9 @@ CTS_LIFT_MAX_LOADS   ?= 0
 # The SRAM inputs need about 50 ps of hold, which the Liberty views carry; the margin is on top.
 CTS_SETUP_MARGIN_PS  ?= 5
 HOLD_MARGIN_PS       ?= 4
+# Margins of repair_design after the tree and after global routing, in percent of the limits
+SLEW_MARGIN_PCT      ?= 20
+CAP_MARGIN_PCT       ?= 10
 # The kit's delay cells, kept out of synthesis by the *xp* pattern, serve hold repair
 HOLD_CELLS           ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
@@ -54,7 +65,8 @@ FINAL_SOURCE         ?= filled
 
 export CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_BUFFERS CTS_GATE_CELL CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CTS_BUFFER_DISTANCE CTS_LEAF_SLEW_PS CTS_LEAF_SINKS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
-export CTS_BALANCE_ROUNDS CTS_BALANCE CTS_FORWARD_SPACING CTS_TRUNK_SPACING CTS_GATE_SINKS CTS_LIFT_MAX_LOADS CTS_BALANCE_PERCENTILE CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_ADJUSTMENTS FILL_CELLS FINAL_SOURCE HOLD_CELLS
+export CTS_BALANCE_ROUNDS CTS_BALANCE CTS_FORWARD_SPACING CTS_TRUNK_SPACING CTS_GATE_SINKS CTS_GATE_SPAN CTS_LEAF_SPAN CTS_CENTRE_DISTANCE CTS_LIFT_MAX_LOADS CTS_BALANCE_PERCENTILE CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_ADJUSTMENTS FILL_CELLS FINAL_SOURCE HOLD_CELLS
+export SLEW_MARGIN_PCT CAP_MARGIN_PCT
 
 .PHONY: cts cts_repair global_route detail_route fill final eco
 
@@ -71,9 +83,9 @@ BACKEND_SCRIPTS = flow/load.tcl flow/report.tcl $(FLOW_SDC)
 REPAIR_SCRIPTS = $(BACKEND_SCRIPTS) flow/tree_constraints.tcl
 CTS_VARS = $(COMMON_VARS) MACRO_HALO CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_BUFFERS CTS_GATE_CELL \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_LEAF_SLEW_PS CTS_LEAF_SINKS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS \
-  CTS_BALANCE_ROUNDS CTS_BALANCE CTS_FORWARD_SPACING CTS_TRUNK_SPACING CTS_GATE_SINKS CTS_LIFT_MAX_LOADS CTS_BALANCE_PERCENTILE
-CTS_REPAIR_VARS = $(COMMON_VARS) CTS_WIRE_LAYER CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS
-GLOBAL_ROUTE_VARS = $(COMMON_VARS) CTS_WIRE_LAYER ROUTE_ADJUSTMENTS CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS
+  CTS_BALANCE_ROUNDS CTS_BALANCE CTS_FORWARD_SPACING CTS_TRUNK_SPACING CTS_GATE_SINKS CTS_GATE_SPAN CTS_LEAF_SPAN CTS_CENTRE_DISTANCE CTS_LIFT_MAX_LOADS CTS_BALANCE_PERCENTILE
+CTS_REPAIR_VARS = $(COMMON_VARS) CTS_WIRE_LAYER CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS SLEW_MARGIN_PCT CAP_MARGIN_PCT
+GLOBAL_ROUTE_VARS = $(COMMON_VARS) CTS_WIRE_LAYER ROUTE_ADJUSTMENTS CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS SLEW_MARGIN_PCT CAP_MARGIN_PCT
 DETAIL_ROUTE_VARS = $(COMMON_VARS) THREADS
 FILL_VARS = $(COMMON_VARS) FILL_CELLS
 FINAL_VARS = $(COMMON_VARS) FINAL_SOURCE KLAYOUT_TECH CELL_GDS

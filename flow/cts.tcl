@@ -128,25 +128,28 @@ foreach inst [$block getInsts] {
 # A gate of the RTL drives up to 160 flip-flops spread over the die, which needs a subtree of two
 # levels below it, and the tree builder then delays every other branch to match. Each gate is
 # therefore copied, so that every copy drives a compact group of at most CTS_GATE_SINKS flip-flops
-# directly and stands where a leaf buffer would. The copies share the gate's clock, enable and
-# test enable, so each register sees the same gated clock; the flip-flops keep their names.
+# within CTS_GATE_SPAN directly and stands where a leaf buffer would. The copies share the gate's
+# clock, enable and test enable, so each register sees the same gated clock; the flip-flops keep
+# their names. Groups of 16 without the span bound reached 62 ps of clock slew at TT.
 set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
 
-# Flip-flop clock pins, as {x y iterm}, split by halves along the wider spread until each group
-# holds at most size
-proc split_groups {pins size} {
-  if {[llength $pins] <= $size} {
-    return [list $pins]
-  }
+# Flip-flop clock pins, as {x y pin}, split by halves along the wider spread until each group
+# holds at most size and spans at most span um (half perimeter)
+proc split_groups {pins size span} {
   set xs [lmap pin $pins {lindex $pin 0}]
   set ys [lmap pin $pins {lindex $pin 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] < 2 || ([llength $pins] <= $size && $width + $height <= $span * $::dbu)} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set pins [lsort -integer -index $axis $pins]
-  set groups [expr {int(ceil(double([llength $pins]) / $size))}]
+  set groups [expr {max(2, int(ceil(double([llength $pins]) / $size)))}]
   set half [expr {int(ceil(double($groups) / 2)) * int(ceil(double([llength $pins]) / $groups))}]
   set half [expr {min($half, [llength $pins] - 1)}]
-  return [concat [split_groups [lrange $pins 0 [expr {$half - 1}]] $size] [split_groups [lrange $pins $half end] $size]]
+  return [concat [split_groups [lrange $pins 0 [expr {$half - 1}]] $size $span] \
+    [split_groups [lrange $pins $half end] $size $span]]
 }
 
 proc group_centre {group} {
@@ -159,7 +162,7 @@ proc group_centre {group} {
   return [list [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]]
 }
 
-proc clone_gate {gate size} {
+proc clone_gate {gate size span} {
   set gclk [[$gate findITerm GCLK] getNet]
   set pins {}
   foreach iterm [$gclk getITerms] {
@@ -172,7 +175,7 @@ proc clone_gate {gate size} {
     }
   }
   set copies [list $gate]
-  set groups [split_groups $pins $size]
+  set groups [split_groups $pins $size $span]
   $gate setLocation {*}[group_centre [lindex $groups 0]]
   set k 0
   foreach group [lrange $groups 1 end] {
@@ -205,7 +208,7 @@ foreach inst [$block getInsts] {
 }
 set copies {}
 foreach gate $gates {
-  lappend copies {*}[clone_gate $gate $::env(CTS_GATE_SINKS)]
+  lappend copies {*}[clone_gate $gate $::env(CTS_GATE_SINKS) $::env(CTS_GATE_SPAN)]
 }
 puts "[llength $gates] clock gates copied to [llength $copies]"
 set gates $copies
@@ -304,11 +307,82 @@ proc update_arrivals {} {
   sta::worst_slack_cmd max
 }
 
-# Slow leaves
-# The tree builder clusters no sinks of a small clock and leaves some leaves of every tree
-# spread wide, with clock-pin slews far over the limit. Such a leaf's flip-flops are split along x
-# into groups of a few, each behind a buffer of its own at the group's middle.
-proc split_leaves {limit size} {
+# Tree buffers at the middle of their loads
+# Around the SRAMs the tree builder leaves some buffers far off their loads: a fourth-level buffer
+# at the die centre drove leaves up to 131 um west, 87 ps at SS on that net alone. Each buffer
+# that drives leaf buffers only, and stands more than distance um from the middle of its loads'
+# box, is moved there, or to the load nearest that middle where that falls on an SRAM or its
+# halo. Moving the upper levels as well made every path later, by about 25 ps at SS.
+proc on_macro {x y} {
+  set halo [expr {round($::env(MACRO_HALO) * $::dbu)}]
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box xMin] - $halo <= $x && $x <= [$box xMax] + $halo &&
+        [$box yMin] - $halo <= $y && $y <= [$box yMax] + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc input_buffers {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc centre_buffers {root distance} {
+  set nets [lindex [tree_nets $root] 0]
+  set moved 0
+  foreach net [lreverse [lrange $nets 1 end]] {
+    set points {}
+    set upper 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend points [lrange [$iterm getAvgXY] 1 2]
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [input_buffers [[$inst findITerm Y] getNet]]} {
+          set upper 1
+        }
+      }
+    }
+    if {$upper} {
+      continue
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set driver [driver_of $net]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= $distance * $::dbu} {
+      continue
+    }
+    if {[on_macro $x $y]} {
+      lassign [lindex [lsort -integer -index 2 [lmap point $points {
+        list {*}$point [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]}]] 0] x y
+    }
+    $driver setLocation $x $y
+    incr moved
+  }
+  puts "$moved tree buffers below [$root getName] moved to the middle of their loads"
+}
+foreach root $roots {
+  centre_buffers $root $::env(CTS_CENTRE_DISTANCE)
+}
+
+# Slow and wide leaves
+# The tree builder clusters no sinks of a small clock (cfg_clk) and leaves some leaves of every
+# tree spread wide. The placement estimate reads such a leaf under the slew limit, but routed on
+# the lower layers a cfg_clk leaf of 55 to 61 um came out at 114 ps at TT. A leaf whose clock-pin
+# slew is over the limit, or whose flip-flops span more than span um, is therefore split into
+# compact groups. The leaf buffer keeps the first group, and each other group gets a copy of it at
+# the group's middle, driven from the leaf buffer's input, so the split adds no stage to the path.
+proc split_leaves {limit size span} {
   update_arrivals
   set split 0
   foreach net [[ord::get_db_block] getNets] {
@@ -317,36 +391,52 @@ proc split_leaves {limit size} {
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
         set pin [get_pins [[$iterm getInst] getName]/CLK]
-        lappend sinks [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] [get_full_name $pin]]
+        lappend sinks [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
         set slew [expr {max($slew, [get_property $pin slew_max])}]
       }
     }
-    if {$slew <= $limit || [llength $sinks] < 2} {
+    if {[llength $sinks] < 2} {
       continue
     }
     set driver [driver_of $net]
     if {![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
-    set sinks [lsort -integer -index 0 $sinks]
-    set groups [expr {int(ceil(double([llength $sinks]) / $size))}]
-    set per_group [expr {int(ceil(double([llength $sinks]) / $groups))}]
-    for {set k 0} {$k < [llength $sinks]} {incr k $per_group} {
-      set group [lrange $sinks $k [expr {$k + $per_group - 1}]]
-      set x 0.0
-      set y 0.0
+    if {$slew > $limit} {
+      set groups [split_groups $sinks [expr {min($size, max(1, [llength $sinks] / 2))}] $span]
+    } else {
+      set groups [split_groups $sinks [llength $sinks] $span]
+    }
+    if {[llength $groups] == 1} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    set k 0
+    foreach group [lrange $groups 1 end] {
+      incr k
+      set name "[$driver getName]_split$k"
+      set copy [odb::dbInst_create $::block [$driver getMaster] ${name}_buf]
+      [$copy findITerm A] connect $input
+      set copy_net [odb::dbNet_create $::block ${name}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
       foreach sink $group {
-        set x [expr {$x + [lindex $sink 0]}]
-        set y [expr {$y + [lindex $sink 1]}]
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $copy_net
       }
-      set location [list [expr {$x / [llength $group] / $::dbu}] [expr {$y / [llength $group] / $::dbu}]]
-      insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] \
-        -load_pins [lmap sink $group {lindex $sink 2}] -location $location -buffer_name clk_split_buf -net_name clk_split_net
+      $copy setLocation {*}[group_centre $group]
+      $copy setPlacementStatus PLACED
+    }
+    if {[$net getITermCount] == [llength [lindex $groups 0]] + 1} {
+      $driver setLocation {*}[group_centre [lindex $groups 0]]
     }
     incr split
   }
-  puts "$split slow leaves split"
+  global_connect
+  puts "$split slow or wide leaves split"
 }
+
 # Clock gates one level up
 # The tree builder clusters the gate copies under leaf buffers like flip-flops, which puts their
 # flip-flops one stage behind the others. A copy is moved to its leaf buffer's input, where it
@@ -384,13 +474,14 @@ proc lift_gates {gates limit} {
 }
 lift_gates $gates $::env(CTS_LIFT_MAX_LOADS)
 
-split_leaves $::env(CTS_LEAF_SLEW_PS) $::env(CTS_LEAF_SINKS)
+split_leaves $::env(CTS_LEAF_SLEW_PS) $::env(CTS_LEAF_SINKS) $::env(CTS_LEAF_SPAN)
 
 # SRAMs on the register tree
 # Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the input of the
 # nearest register leaf, so that the long way to the pin does not slow that leaf's flip-flops.
 lassign [tree_nets [lindex $roots 0]] clock_nets clock_leaves
 update_arrivals
+set sram_groups {}
 foreach iterm $srams {
   set leaf [driver_of [nearest $iterm $clock_leaves]]
   set input [[$leaf findITerm A] getNet]
@@ -398,8 +489,9 @@ foreach iterm $srams {
   lassign [$iterm getAvgXY] found px py
   set pin [[$iterm getInst] getName]/clk
   estimate_parasitics -placement
-  insert_buffer -buffer_cell [[$leaf getMaster] getName] -net [$input getName] -load_pins [list $pin] \
-    -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] -buffer_name clk_sram_buf -net_name clk_sram_net
+  set inserted [insert_buffer -buffer_cell [[$leaf getMaster] getName] -net [$input getName] -load_pins [list $pin] \
+    -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] -buffer_name clk_sram_buf -net_name clk_sram_net]
+  lappend sram_groups [list [list [get_full_name $inserted]/A] [get_pins $pin]]
 }
 
 proc gate_sinks {gate} {
@@ -434,47 +526,66 @@ proc leaf_sinks {net} {
 }
 
 # Balance
-# The tree builder leaves the register leaves and the gated subtrees up to 110 ps apart. Groups are
-# the flip-flops of each register leaf and of each clock gate, and delay buffers go in front of
-# every group whose mean arrival is early against the latest group's, one per step.
-proc groups {leaves gates} {
+# The tree builder leaves the register leaves, the gated subtrees and the SRAM buffers up to 110 ps
+# apart. Groups are the flip-flops of each register leaf, those of each clock gate and each SRAM
+# pin, and delay buffers go in front of every group whose mean arrival is early against the
+# target, one per step. A leaf net that also drives buffers or gates gets its delay buffers in
+# front of its own flip-flops only: delaying the whole net would delay the groups below it as
+# well, which then got their own delays on top and came out up to 44 ps late.
+proc groups {leaves gates srams} {
   set groups {}
   foreach net $leaves {
-    lappend groups [list [[driver_of $net] getName]/A [leaf_sinks $net]]
+    set pins [leaf_sinks $net]
+    if {[llength $pins] == [input_loads $net]} {
+      lappend groups [list [list [[driver_of $net] getName]/A] $pins]
+    } else {
+      lappend groups [list [lmap pin $pins {get_full_name $pin}] $pins]
+    }
   }
   foreach gate $gates {
-    lappend groups [list [$gate getName]/CLK [gate_sinks $gate]]
+    lappend groups [list [list [$gate getName]/CLK] [gate_sinks $gate]]
   }
-  return $groups
+  return [concat $groups $srams]
 }
 
-proc balance {leaves gates} {
+proc balance {leaves gates srams} {
   set target ""
+  update_arrivals
+  set groups [groups $leaves $gates $srams]
   for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
     update_arrivals
     set means {}
-    foreach group [groups $leaves $gates] {
-      lassign $group input pins
-      lappend means $input [mean_arrival $pins]
+    foreach group $groups {
+      lassign $group loads pins
+      lappend means $loads [mean_arrival $pins]
     }
     # The target is a high percentile of the group means, so that a few late groups do not
     # delay all the others; groups later than the target are left as they are and counted
     if {$target eq ""} {
-      set sorted [lsort -real [dict values $means]]
-      set target [lindex $sorted [expr {int(floor($::env(CTS_BALANCE_PERCENTILE) / 100.0 * ([llength $sorted] - 1)))}]]
-      set late [llength [lmap mean $sorted {expr {$mean > $target + $::step / 2 ? 1 : [continue]}}]]
-      puts "balance: [llength $sorted] groups, means [format %.1f [lindex $sorted 0]] to [format %.1f [lindex $sorted end]] ps, $late later than the target"
+      set sorted [lsort -real -stride 2 -index 1 $means]
+      set values [lmap {loads mean} $sorted {set mean}]
+      set target [lindex $values [expr {int(floor($::env(CTS_BALANCE_PERCENTILE) / 100.0 * ([llength $values] - 1)))}]]
+      set late [llength [lmap mean $values {expr {$mean > $target + $::step / 2 ? 1 : [continue]}}]]
+      puts "balance: [llength $values] groups, means [format %.1f [lindex $values 0]] to [format %.1f [lindex $values end]] ps, $late later than the target"
+      foreach {loads mean} [lrange $sorted end-11 end] {
+        puts [format "  late group %.1f ps at %s" $mean [lindex $loads 0]]
+      }
     }
+    # A group is raised to within a quarter step of the target, so it may pass the target by three
+    # quarters of a step. That costs nothing while it stays under the late groups, which set the
+    # insertion delay, and it keeps the earliest groups, which set the skew, near the target.
     set added 0
-    dict for {input mean} $means {
-      set count [expr {int(floor(($target - $mean) / $::step + 0.3))}]
-      set load $input
-      set location [lmap value [[[sta::sta_to_db_pin [get_pins $input]] getInst] getLocation] {expr {double($value) / $::dbu}}]
+    foreach {loads mean} $means {
+      set count [expr {int(ceil(($target - $mean) / $::step - 0.25))}]
+      set location [lmap value [[[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getInst] getLocation] {expr {double($value) / $::dbu}}]
+      if {[llength $loads] > 1} {
+        set location [lmap value [[driver_of [[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getNet]] getLocation] {expr {double($value) / $::dbu}}]
+      }
       for {set k 0} {$k < $count} {incr k} {
-        set net [[[sta::sta_to_db_pin [get_pins $load]] getNet] getName]
-        set inserted [insert_buffer -buffer_cell $::delay_buffer -net $net -load_pins [list $load] \
+        set net [[[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getNet] getName]
+        set inserted [insert_buffer -buffer_cell $::delay_buffer -net $net -load_pins $loads \
           -location $location -buffer_name clk_delay_buf -net_name clk_delay_net]
-        set load [get_full_name $inserted]/A
+        set loads [list [get_full_name $inserted]/A]
         incr added
       }
     }
@@ -487,8 +598,8 @@ proc balance {leaves gates} {
 set delay_buffer $::env(CTS_DELAY_BUFFER)
 set step $::env(CTS_DELAY_STEP_PS)
 if {$::env(CTS_BALANCE) eq "own"} {
-  balance $clock_leaves $gates
-  balance [lindex [tree_nets [lindex $roots 1]] 1] {}
+  balance $clock_leaves $gates $sram_groups
+  balance [lindex [tree_nets [lindex $roots 1]] 1] {} {}
 }
 
 # Forward chains back on their clock ports

@@ -9,6 +9,7 @@ load_checkpoint $out/cts.odb
 source flow/tree_constraints.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
+read_constraints_again {estimate_parasitics -placement}
 
 # SLVT is free from here on, within its share of the cells, and so are the kit's delay cells for
 # hold: the east outputs hold until the abutted copy's late clock, over 150 ps at FF, which
@@ -17,7 +18,7 @@ unset_dont_use $::env(SLVT_CELLS)
 unset_dont_use $::env(HOLD_CELLS)
 
 # Slew, capacitance and fanout, then setup, then hold at both corners
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 east_output_budget 700
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -skip_gate_cloning
 east_output_budget 550

@@ -17,6 +17,7 @@ write_spef $out/final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $out/final.spef
 }
+read_constraints_again {foreach corner {ss ff} {read_spef -corner $corner $out/final.spef}}
 
 report_tns -digits 1
 report_wns -digits 1

@@ -17,11 +17,14 @@ global_route -congestion_iterations 100 -congestion_report_file $out/congestion.
 # Repair against routed parasitics
 # Routed wires are longer than the placement estimate, so slew, setup and hold are repaired once
 # more and the design is routed again. The incremental mode of the global router stopped inside
-# this repair (GRT-0228, an edge usage of 65535), so the second route is a whole one.
+# this repair (GRT-0228, an edge usage of 65535), so the second route is a whole one. Slew and
+# capacitance keep a margin for the detailed route's longer wires: the first routed run left 65
+# pins over the slew limit, most of them the test-enable nets of the copied clock gates.
 estimate_parasitics -global_routing
+read_constraints_again {estimate_parasitics -global_routing}
 report_wns -digits 1
 report_worst_slack -min -digits 1
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 east_output_budget 700
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -skip_gate_cloning
 east_output_budget 550
@@ -34,6 +37,7 @@ global_route -congestion_iterations 100 -congestion_report_file $out/congestion_
 check_antennas
 
 estimate_parasitics -global_routing
+read_constraints_again {estimate_parasitics -global_routing}
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1

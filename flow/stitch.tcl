@@ -1,11 +1,60 @@
 # Scan chains stitched by location after global placement
 source flow/load.tcl
 load_checkpoint $out/global_place.odb
+set block [ord::get_db_block]
+
+# East buffer control beside its readies
+# Each east ready arrives about 700 ps into the cycle, but the placer pulls the logic and
+# registers that it reaches toward the west side, where the pushes and the west readies are, which
+# cost 60 to 90 ps of wire. Every cell from an east ready up to the first register or clock gate
+# is moved next to its pin before the chains are ordered, and the next stage legalizes them.
+proc ready_cone {net} {
+  set cone {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $cone [$inst getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] $inst
+      if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $cone]
+}
+
+set core [$block getCoreArea]
+foreach name {east_win_ready east_org_ready east_dsc_ready} {
+  set bterm [$block findBTerm $name]
+  set cone [ready_cone [$bterm getNet]]
+  if {[llength $cone] == 0 || [llength $cone] > 400} {
+    error "$name reaches [llength $cone] cells before a register"
+  }
+  set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+  set x [expr {[$core xMax] - 8000}]
+  set column 0
+  foreach inst $cone {
+    $inst setLocation [expr {$x - ($column % 8) * 1000}] [expr {$pin_y + ($column / 8 - 2) * 1080}]
+    incr column
+  }
+  puts "east control: [llength $cone] cells moved beside $name"
+}
 
 # Clock domains
 # A flip-flop belongs to the clock port that its CLK pin reaches back to, through clock gates and
 # buffers.
-set block [ord::get_db_block]
 proc clock_root {net} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
@@ -152,9 +201,12 @@ proc release_tie {port} {
 }
 
 # Stitching
-# scan_in[k] feeds the first SI of chain k, each QN the next SI, and the last QN drives
-# scan_out[k] in place of the tie cell that held it low. SDFH drives the inverse of what it
-# stores, so every stage inverts.
+# scan_in[k] feeds the first SI of chain k, and each QN the next SI. SDFH drives the inverse of
+# what it stores, so every stage inverts. scan_out must stay low in functional operation, so the
+# last QN reaches scan_out[k] through an AND with scan_en, which takes the place of the tie cell.
+# The gate is put at its port and legalized in the next stage.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set listing [open $out/scan_chains.txt w]
 set k 0
 foreach entry $chains {
@@ -166,7 +218,19 @@ foreach entry $chains {
   }
   set port [$block findBTerm "scan_out\[$k\]"]
   release_tie $port
-  $port connect $previous
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$k]
+  set port_net [odb::dbNet_create $block "scan_out\[$k\]"]
+  if {$port_net eq "NULL"} {
+    error "net scan_out\[$k\] is still in use"
+  }
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $port_net
+  $port connect $port_net
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$gate_master getWidth])}]
+  $gate setLocation $x [$core yMin]
+  $gate setPlacementStatus PLACED
   puts $listing "chain $k clock $domain length [llength $chain] inversions [llength $chain]"
   foreach inst $chain {
     puts $listing "  [$inst getName]"

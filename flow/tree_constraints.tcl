@@ -18,3 +18,13 @@ proc east_output_budget {max} {
     east_dsc_valid east_dsc_inst east_dsc_last east_dsc_data[*]}]
   set_output_delay {*}[at_mean_arrival clk] -max $max $east_data
 }
+
+# The SDC takes its port budgets' reference register from the clock arrivals when it is read, so
+# it is read again once parasitics are in. That resets the wire estimates, and the port loads need
+# the parasitics loaded once more.
+proc read_constraints_again {parasitics} {
+  read_constraints
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  source flow/tree_constraints.tcl
+  uplevel #0 $parasitics
+}
