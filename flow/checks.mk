@@ -9,6 +9,8 @@ INTERFACE_DOC ?= doc/interface.rst
 CHECK_SDC     ?= constraints/func.sdc
 CHECK_OUT     ?= build/checks
 CHECK_THREADS ?= 2
+PAIR_SPEF     ?= $(OUT)/final.spef
+PAIR_VIEWS    ?= $(CHECK_OUT)/pair_views
 TT_LIBS        = $(call corner_libs,TT)
 
 CHECK_ENV = CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) CHECK_OUT=$(CHECK_OUT) CHECK_THREADS=$(CHECK_THREADS)
@@ -16,11 +18,12 @@ CHECK_TCL = openroad -no_init -exit
 
 .PHONY: checks check-scan-shift check-clock-tree check-clock-tree-ss check-clock-tree-ff check-slvt-share \
   check-outline check-pin-edges check-forward-delay check-forward-delay-ss check-forward-delay-ff \
-  check-ir-layers check-xreset checks-faults fault-scan-shift fault-clock-tree fault-slvt-share fault-outline \
-  fault-utilization fault-pin-edges fault-forward-delay fault-ir-layers
+  check-ir-layers check-xreset check-pair-timing check-pair-timing-ss check-pair-timing-ff checks-faults \
+  fault-scan-shift fault-clock-tree fault-slvt-share fault-outline fault-utilization fault-pin-edges \
+  fault-forward-delay fault-ir-layers fault-pair-timing
 
 checks: check-scan-shift check-clock-tree check-slvt-share check-outline check-pin-edges check-forward-delay \
-  check-ir-layers check-xreset
+  check-ir-layers check-xreset check-pair-timing
 
 # A check passes only with an exit status of 0, at least one CHECK line and no CHECK line that fails
 define run_check
@@ -66,6 +69,17 @@ check-ir-layers:
 	$(call run_check,ir_layers,$(CHECK_ENV) CHECK_OUT=$(CHECK_OUT)/ir_layers TT_LIBS="$(TT_LIBS)" SIGNOFF_POWER=$(SIGNOFF_POWER) \
 	  SIGNOFF_CONFIG=$(SIGNOFF) $(CHECK_TCL) checks/ir_layers.tcl)
 
+# Two abutted copies on the block's timing views, one corner a session for the views and the pair.
+# The pair runs in sta, since OpenROAD reads no netlist without a technology.
+PAIR_ENV = $(CHECK_ENV) PAIR_SPEF=$(PAIR_SPEF)
+PAIR_STA = sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+check-pair-timing: check-pair-timing-ss check-pair-timing-ff
+
+check-pair-timing-ss check-pair-timing-ff: check-pair-timing-%:
+	$(call run_check,pair_timing_$*,$(PAIR_ENV) PAIR_VIEWS=$(PAIR_VIEWS) CHECK_CORNER=$* $(CHECK_TCL) checks/pair_views.tcl && \
+	  $(PAIR_ENV) PAIR_VIEWS=$(PAIR_VIEWS) CHECK_CORNER=$* $(PAIR_STA) checks/pair_timing.tcl)
+
 # Four-state check after reset, by the bench's own script; only its four-state run is judged here
 XCHECK_LOG = build/tb/icarus/smvd_xcheck_tb.log
 
@@ -98,7 +112,7 @@ endef
 figure_less_one = $$(awk '$$1 == "CHECK" && $$2 == "$(2)" && $$3 ~ /^[0-9.]+$$/ {print $$3 - $(3)}' $(1))
 
 checks-faults: fault-scan-shift fault-clock-tree fault-slvt-share fault-outline fault-utilization fault-pin-edges \
-  fault-forward-delay fault-ir-layers
+  fault-forward-delay fault-ir-layers fault-pair-timing
 
 fault-scan-shift:
 	@mkdir -p $(FAULTS)
@@ -148,3 +162,11 @@ fault-ir-layers:
 	$(call expect_fail,ir_layers,$(CHECK_ENV) CHECK_OUT=$(FAULTS)/ir TT_LIBS="$(TT_LIBS)" SIGNOFF_POWER=$(SIGNOFF_POWER) \
 	  SIGNOFF_CONFIG=$(SIGNOFF) IR_UPPER_LIMIT=$(call figure_less_one,$(FAULTS)/ir_layers_good.log,ir_upper_VDD,0.001) \
 	  $(CHECK_TCL) checks/ir_layers.tcl,^CHECK ir_upper_VDD [0-9.]+ [0-9.]+ FAIL$$)
+
+fault-pair-timing:
+	@mkdir -p $(FAULTS)/pair_views $(FAULTS)/pair_no_views
+	$(PAIR_ENV) PAIR_VIEWS=$(FAULTS)/pair_views CHECK_CORNER=ss $(CHECK_TCL) checks/pair_views.tcl > $(FAULTS)/pair_views.log 2>&1
+	PAIR_VIEWS=$(FAULTS)/pair_views PAIR_SHIFT=300 CHECK_CORNER=ss $(PAIR_STA) checks/faults/pair_early_east.tcl \
+	  > $(FAULTS)/pair_early_east.log 2>&1
+	$(call expect_fail,pair_timing,$(PAIR_ENV) PAIR_VIEWS=$(FAULTS)/pair_views CHECK_CORNER=ss $(PAIR_STA) checks/pair_timing.tcl,^CHECK pair_hold_forward_ss -[0-9.]+ 0 FAIL$$)
+	$(call expect_fail,pair_timing_no_views,$(PAIR_ENV) PAIR_VIEWS=$(FAULTS)/pair_no_views CHECK_CORNER=ff $(PAIR_STA) checks/pair_timing.tcl,^CHECK pair_views_ff - - FAIL$$)
