@@ -602,6 +602,43 @@ if {$::env(CTS_BALANCE) eq "own"} {
   balance [lindex [tree_nets [lindex $roots 1]] 1] {} {}
 }
 
+# East buffers clocked late
+# The east readies arrive 710 ps into the cycle at SS, and the east outputs must hold 155 ps past
+# the mean clock at FF. Balanced with the rest, the ready paths into the head clock gates missed
+# setup by 60 ps, and over 300 east outputs missed hold by up to 54 ps with hold buffers in front
+# of them. The registers that the east readies reach, and the head registers behind their clock
+# gates, are therefore clocked CTS_EAST_DELAY_PS later. Their own inputs come from registers or
+# pins with room for the hold delay that this moves to them.
+proc delay_east {delay} {
+  set count [expr {int(round($delay / $::step))}]
+  set loads {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![string match u_east_copy.u_*_buffer.* $name]} {
+      continue
+    }
+    if {[string match ICG* $master] && [string match *.u_head_gate.* $name]} {
+      dict lappend loads [[[$inst findITerm CLK] getNet] getName] $name/CLK
+    } elseif {[string match SDFH* $master] && [regexp {\.(level|write_select|read_select|left|out_valid|head_window|head_original)} $name]} {
+      dict lappend loads [[[$inst findITerm CLK] getNet] getName] $name/CLK
+    }
+  }
+  set added 0
+  dict for {net pins} $loads {
+    set location [lmap value [[driver_of [$::block findNet $net]] getLocation] {expr {double($value) / $::dbu}}]
+    for {set k 0} {$k < $count} {incr k} {
+      set net [[[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet] getName]
+      set inserted [insert_buffer -buffer_cell $::delay_buffer -net $net -load_pins $pins \
+        -location $location -buffer_name clk_east_buf -net_name clk_east_net]
+      set pins [list [get_full_name $inserted]/A]
+      incr added
+    }
+  }
+  puts "east buffers: [dict size $loads] clock nets delayed by $count buffers each, $added in all"
+}
+delay_east $::env(CTS_EAST_DELAY_PS)
+
 # Forward chains back on their clock ports
 foreach iterm $forward_inputs {
   $iterm connect $forward_net([$iterm getInst])
