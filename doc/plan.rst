@@ -235,13 +235,15 @@ west readies. The third entry makes up for this pessimism, so a bus keeps one be
 its east side is ready, apart from descriptor beats that the counts hold back. With a window beat
 accepted in every cycle, for example, the descriptor bus takes three beats in five cycles.
 
-The head beat of each buffer sits in a register of its own, which drives the east outputs with
-no logic after the flip-flops, and the two beats behind it wait in entries written in place at a
-write pointer. The head loads when it is empty or its beat leaves, from the oldest entry behind it
-or else straight from the west. A beat accepted into an empty buffer is therefore presented at
-the next edge. The descriptor counts are kept as thermometer codes, and a registered
-east transfer shifts them by one place. Each east ready is only the last select in front of its
-own buffer's head, level, read pointer, east valid and registered transfer.
+The head beat of each buffer sits in a register of its own, which drives the east outputs with no
+logic after the flip-flops, and the two beats behind it wait in entries written in place at a write
+pointer. The head loads when it is empty or its beat leaves, from the oldest entry behind it or else
+straight from the west. A beat accepted into an empty buffer is therefore presented at the next
+edge. The descriptor counts are kept as thermometer codes, and a registered east transfer shifts
+them by one place. Each east ready is only the last select in front of its own buffer's head, level,
+read pointer, east valid and registered transfer. The flow places the logic and registers between
+each east ready and the first register beside the ready pin, since the placer otherwise pulls them
+toward the west side that feeds them.
 
 Because the east outputs come straight from flip-flops, nearly all of the 420 ps that their output
 delay leaves at SS is free for the hold delay of the abutted copy (see Timing budgets). An earlier
@@ -315,10 +317,17 @@ second copy is clocked later than the first by the forward delay d (clock pin to
 at most 160 ps at SS and 125 ps at FF), so its east ready and register inputs get 550 ps plus d,
 and the east data outputs must hold until d plus 30 ps after the mean clock. Sign-off times one
 corner a session and takes that corner's bound; the flow, with both corners loaded, takes the SS
-bound for setup and the FF bound for hold. The east outputs' hold is met with the kit's delay
-cells (HB1xp67 to HB4xp67), which synthesis leaves out and hold repair may use. At FF the path from a
-head flip-flop to the pin takes about 40 ps, so about 130 ps of delay cells (about 220 ps at SS)
-go in front of each east output, to hold 155 ps and the 8 ps hold uncertainty past the mean clock.
+bound for setup and the FF bound for hold.
+
+The east buffers take their time from the clock. The registers that an east ready reaches (level,
+pointers, east valid, registered transfer and the descriptor head counts) and the head clock gates
+are clocked about 110 ps later than the rest, by five delay buffers that the clock tree stage puts
+in front of their clock pins. The ready paths, which start 710 ps into the cycle at SS, then have
+room for the clock gate's setup, and the head registers launch the east outputs late enough to
+hold 155 ps and the 8 ps hold uncertainty past the mean clock at FF with few delay cells. The
+hold that this moves onto the head registers' inputs is met by hold repair, since those paths start
+early in the cycle. The kit's delay cells (HB1xp67 to HB4xp67), which synthesis leaves out, are
+free for hold repair.
 
 Hold is checked at FF with 8 ps uncertainty. The window SRAM inputs need about 50 ps of hold.
 

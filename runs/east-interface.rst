@@ -1,70 +1,94 @@
-East interface trial
-====================
+East interface
+==============
 
-After the clock tree, the two worst families of paths were on the east edge, and both come from
-the abutted copy being clocked later by the forward delay:
+The first routed run (first-pass) missed setup at SS by 77 ps and hold on 367 of 501 east outputs
+by up to 120 ps. Both came from the east buffers. Each east output bit was a three-way select by
+the read pointer after the flip-flops, whose setup path left no room for the 155 ps that the
+outputs must hold past the mean clock, and each east ready fed logic that the placer had pulled
+to the middle of the die.
 
-- Setup at SS, about -75 ps, from ``east_win_ready`` and ``east_org_ready`` (710 ps of input delay:
-  550 ps plus the 160 ps forward bound) into the east buffers' read pointers and into the
-  descriptor order counts. The synthesized path was nine cells deep, and the placer pulled its
-  shared gates to x = 120 um, half way across the die, because each ready also fed the descriptor
-  buffer's counts.
-- Hold at FF on the east data outputs, which must hold 155 ps past the mean clock. Each output bit
-  is a three-way select by the read pointer, whose setup path at SS left about 25 ps of the 550 ps
-  output budget, so hold repair could not add delay behind the select.
+An earlier trial copied the read pointer for every 16 output bits and registered the window and
+original east transfers. It closed the window and original readies at placement, but not the
+descriptor ready or the hold, so the buffers were reworked as a whole. Each step below was judged
+on the same floorplan at placement (ideal clocks) or after the tree and its repair.
 
-An RTL change was tried on a copy of 81cfd22 and taken through placement, the clock tree and
-repair. It is not part of the repository: the descriptor ready and the east output hold stayed
-open, and the design is to be reworked as a whole.
+Head register
+-------------
 
-The change:
+The head beat of each buffer now sits in a register that drives the pins directly, with two
+entries behind it. The first version selected the head's next value with the east ready in front
+of every data bit. Synthesis built that as a 139 to 167 bit buffer tree behind the ready and two
+gates in front of each flip-flop, and 351 head registers missed setup from the readies.
 
-- The descriptor buffer's order counts shift on a registered copy of each east transfer, so every
-  east ready reaches only its own buffer's pointers, level and valid. A descriptor then leaves at
-  most one cycle later; with window beats accepted every cycle the descriptor bus falls from three
-  beats in four cycles to three in five.
-- Each east buffer keeps one copy of the read pointer for every 16 output bits (9, 11 and 5 copies
-  on the window, original and descriptor buses), so that the select path after the flip-flops is
-  short.
+The ready now reaches the head data only through the enable of the head's clock gate, which the
+clock tree copies once for every 16 flip-flops. The control registers still missed, because
+synthesis put the ready six gates deep, so the next state with and without an east transfer is
+kept as nets and the ready stays the last select. The remaining loss was wire: the level, pointers
+and valid sat at x = 104 to 130 um, pulled west by the pushes, the west readies and the
+descriptor counts. The stitch stage now moves every cell between an east ready and its first
+register beside the ready pin before legalization.
 
-The bench, coverage (100% of lines, 99.3% of branches) and mutants (29 of 30, 17 of 20) passed on
-the changed RTL with a stricter descriptor-order check, and so did the pair bench and the four-state
-run.
+.. list-table:: Placed, SS, ideal clocks
+   :header-rows: 1
 
-.. list-table::
+   * - Step
+     - Setup WNS, TNS
+     - Worst from ``east_win_ready``, ``east_org_ready``, ``east_dsc_ready``
+   * - Three-way select (81cfd22)
+     - -76.2, -1467.7 ps
+     - -76.2, -74.8, -26.5 ps
+   * - Head register, ready selecting the data
+     - -36.9, -9178.0 ps
+     - readies to 351 head registers
+   * - Ready on the head clock gate only
+     - -37.0, -249.8 ps
+     - the descriptor ready six gates deep
+   * - Next state kept as nets
+     - -21.8, -181.3 ps
+     - +4.8, -17.2, -21.8 ps
+   * - Ready logic beside its pins
+     - -3.2, -4.2 ps
+     - met
+
+Late clock for the east buffers
+-------------------------------
+
+After the tree and its repair, the ready paths into the head clock gates missed setup by 61 ps,
+since the gate's enable needs about 60 ps of setup at SS and the gate is clocked ahead of its
+flip-flops. Hold repair put 86 buffers in, mostly in front of the east outputs, and 333 outputs
+still missed hold at FF, by up to 54 ps. The delay cells that hold needed there at FF took about
+twice that at SS, and some drove long wires, which broke setup on seven outputs.
+
+The clock tree stage now puts five delay buffers (about 110 ps) in front of the clock pins of the
+registers that the readies reach and of the head clock gates. Both problems move to paths that
+start early in the cycle and have the room.
+
+.. list-table:: After the tree and its repair, same placement
    :header-rows: 1
 
    * - Figure
-     - 81cfd22
-     - With the change
-   * - Placed cells
-     - 56,663
-     - 56,749
-   * - Placed setup WNS, TNS at SS
-     - -76.2, -1467.7 ps
-     - -49.5, -362.3 ps
-   * - Worst slack from ``east_win_ready``, ``east_org_ready``, ``east_dsc_ready`` (placed)
-     - -76.2, -74.8, -26.5 ps
-     - +1.8, +3.3, -49.5 ps
-   * - Setup WNS, TNS at SS after tree repair
-     - -75.1, -3357 ps
-     - -110.6, -11103 ps
-   * - Hold WNS, TNS at FF after tree repair
-     - -49.8, -13947 ps
-     - -91.7, -27668 ps
+     - Balanced tree
+     - East buffers 110 ps late
+   * - Setup WNS, TNS at SS
+     - -64.3, -1780.8 ps
+     - -10.8, -68.4 ps
+   * - Hold WNS, TNS at FF
+     - -53.5, -6331.4 ps
+     - -58.1, -845.5 ps
+   * - East outputs missing setup, hold
+     - 7, 333
+     - 8, 25
+   * - Worst from the three east readies
+     - +9.7, -61.0, -60.9 ps
+     - +15.2, +7.5, +3.7 ps
+   * - Cells
+     - 61,869
+     - 63,186
 
-The window and original readies closed at placement. The descriptor ready got worse: its buffer's
-control sits at x = 138 um, pulled west by the pushes and levels, and the pop is four gates deep.
-After the tree the figures were dominated by a poorer tree in that run (104 ps of skew, one clock
-pin with 317 ps of slew), and the east outputs still missed hold (373 of 375 outputs, worst
--94.3 ps): hold repair left some data branches without delay and put a delay cell in front of one
-long wire.
+The worst hold after this repair is now from ``east_win_ready`` into ``out_valid``, whose clock is
+late, and is left to the repair after global routing. The tree and its repair of the second column
+ran at four threads in a trial folder and were taken over as the clock tree and repair stages of
+run second-pass.
 
-The same run showed that the flow picked the reference register of the port budgets when the
-SDC was read, before the clock wires had parasitics. That register then lay 77 ps after the mean
-clock at SS, which took 77 ps from every east ready path in the flow's own figures. Sign-off reads
-the SDC after extraction and is not affected.
-
-Open from this trial: a region for the east buffers' control beside the east edge, a hold repair
-that delays the east outputs behind the select, and the SDC read again once a stage's parasitics
-are in place.
+The bench, the pair bench, the four-state run, coverage (100% of lines, 99.4% of branches) and
+mutants passed on the reworked RTL.

@@ -88,14 +88,14 @@ figures are the ``signoff`` command's, worst over its corners.
      - not recorded
      - ``clock-tree.rst``
    * - east-interface
-     - 81cfd22 with an RTL change not in the repository
-     - clock tree and repair
-     - -110.6
-     - -11,103
-     - -91.7
+     - efb1cb0 (RTL), f092d8a (flow)
+     - placement, clock tree and repair
+     - -10.8
+     - -68.4
+     - -58.1
      - not run
      - not run
-     - 61,234
+     - 63,186
      - not recorded
      - ``east-interface.rst``
    * - first-pass
@@ -109,3 +109,14 @@ figures are the ``signoff`` command's, worst over its corners.
      - 61,925
      - 9,285 cells (sign-off)
      - ``first-pass.rst``
+   * - second-pass
+     - efb1cb0 (RTL), f092d8a (flow)
+     - routed, filled, GDS, sign-off
+     - -37.0 (sign-off)
+     - -1,019.5 (flow)
+     - -52.2 at SS, -48.3 at FF (sign-off)
+     - none
+     - 0 (router); sign-off drc passes
+     - 63,529
+     - 9,517 cells (sign-off)
+     - ``second-pass.rst``
