@@ -137,7 +137,7 @@ SIGNOFF_OUT ?= build/signoff/smvd
 signoff: $(OUT)/final.gds runs/layout.png
 	@status=0; signoff run $(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) --record > $(OUT)/logs/signoff.log 2>&1 || status=$$?; \
 	grep -E '^(FAIL|OPEN|ERROR)|^SIGNOFF' $(OUT)/logs/signoff.log; \
-	checks=0; $(MAKE) --no-print-directory checks checks-faults || checks=$$?; \
+	checks=0; $(MAKE) -k --no-print-directory checks checks-faults || checks=$$?; \
 	echo "own checks: $$( [ $$checks -eq 0 ] && echo pass || echo FAIL )"; \
 	tail -1 $(OUT)/logs/signoff.log; \
 	[ $$status -eq 0 ] && [ $$checks -eq 0 ]

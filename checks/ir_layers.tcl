@@ -60,10 +60,15 @@ if {[file readable $::env(SIGNOFF_POWER)]} {
   set count 0
   while {[gets $file line] >= 0} {
     lassign [split $line "\t"] name cell internal switching leakage total
+    # The database keeps the brackets of register names escaped
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {$inst eq "NULL" || ![string is double -strict $total]} {
       fail "unparsed line of $::env(SIGNOFF_POWER): $line"
     }
+    set name [$inst getName]
     set_pdnsim_inst_power -inst $name -power $total
     dict set power $name $total
     incr count

@@ -277,7 +277,8 @@ proc source_of {net} {
   return ""
 }
 
-# The next chain element: SI pins and scan outputs reached through buffers and inverters
+# The next chain element: SI pins and scan outputs reached through buffers, inverters and the
+# scan_en gates in front of the scan outputs
 proc chain_step {net} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -290,7 +291,7 @@ proc chain_step {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend found [$iterm getInst]
-    } elseif {[regexp {^(BUF|INV)} $master] && $pin eq "A"} {
+    } elseif {$pin eq "A" && ([regexp {^(BUF|INV)} $master] || [string match scan_out_gate_* [[$iterm getInst] getName]])} {
       set output [lindex [lsearch -all -inline -regexp [lmap term [[$iterm getInst] getITerms] {expr {[$term isOutputSignal] ? $term : ""}}] .] 0]
       lappend found {*}[chain_step [$output getNet]]
     }

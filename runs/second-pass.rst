@@ -93,7 +93,7 @@ fixed them, and those rows are removed. The other 21 checks passed, mutants and 
      - 73.05 mW, 42.3 mW of it in the SRAM views
    * - Static drop (sign-off)
      - not measured
-     - 0.98% VDD, 1.03% VSS
+     - 0.98% VDD, 0.87% VSS (1.03% on VSS with the first run's feed points)
    * - Cell area, synthesized cells
      - 9,285 um2, 55,630
      - 9,517 um2, 55,588
@@ -133,7 +133,57 @@ The copies removed the buffer chain, and the worst paths moved to delay cells on
 the west data inputs into the head registers. Without the delay cells, hold repair used 5,500 more
 buffers. Neither change is in the repository.
 
+A denser grid was also tried for the drop check by layer group, on the first run's placement and
+routing with the grid rebuilt under them: M7 straps every 1.8 um and M5 stripes every 1.35 um per
+net took the check's total from 2.43% to 1.57% on VDD and the rails from 0.38% to 0.20%, but left
+M6 to M4 at 1.20% against 0.75%, and cost 16% of the routing resources (26.7% to 31.3% used at
+global route). With the supply fed only at the ends of the M9 straps, most of that group's figure
+is north-south current in the M9 and M7 straps, which the check's method books to M6 to M4. The
+grid change is not in the repository.
+
 Own checks
 ----------
 
-Filled in from ``make checks checks-faults`` on this database below.
+``make checks`` on the same database, parasitics extracted. The sign-off target stopped its own
+checks at the first failing one, so the others were run by hand with ``make -k``; the target now
+runs them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - FF
+     - Bound
+   * - ``clk`` insertion, skew
+     - 266.7 to 434.5 ps, 167.8 ps
+     - 174.3 to 285.7 ps, 111.4 ps
+     - 350 ps, 80 ps
+   * - ``cfg_clk`` insertion, skew
+     - 185.4 to 215.7 ps, 30.3 ps
+     - 128.4 to 146.9 ps, 18.5 ps
+     - 350 ps, 80 ps
+   * - Forward delay ``clk`` to ``east_clk``
+     - 143.0 ps
+     - 99.8 ps
+     - 160 ps, 125 ps
+   * - Abutted pair, worst group (forward hold)
+     - +114.4 ps
+     - +57.2 ps
+     - 0
+   * - Drop by layer group
+     - 2.33% VDD, 2.15% VSS; M6 to M4 1.40%, rails 0.56%
+     -
+     - 2% designed
+
+The latest ``clk`` pins are the east head registers, which the tree clocks 110 ps late. Scan shift
+passed through all nine chains (8 x 1,253 or 1,254 and 136), the four-state reset run passed, the
+SLVT share is 5.33%, the outline is exact with 55.88% at the floorplan and 63.73% routed, and
+every port is on its edge with the east pins on their west twins' tracks.
+
+The floorplan check of CI failed on this netlist in two ways, both fixed: it did not follow a chain
+through the new ``scan_en`` gate in front of each scan output, and the sign-off configuration's feed
+points were those of the first run's grid, 0.27 um off the M9 strap ends of this floorplan, whose core
+differs from the first one (26,397 against 26,211 um2). The feed points are now generated again from this run, and sign-off's
+drop was run again with them. The drop check by layer group could not read sign-off's power file
+(escaped register names) and failed on it as an unparsed line; it now finds those instances.

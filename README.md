@@ -9,35 +9,38 @@ review), and the runs that decided something are in `runs/`.
 
 <img src="runs/layout.png" width="640" alt="routed smvd: SRAMs orange, flip-flops dark blue, other cells and fillers light blue, pins red">
 
-**Status: not signed off.** The macro has been taken to GDS once (run first-pass) and the complete
-sign-off run gives SIGNOFF FAIL. Setup and hold on the east interface, the final netlist's scan
-outputs in functional operation, the RTL match, clock slew on 22 `cfg_clk` pins and slew on 65 pins
-are open, each with its figure and cause in `signoff/pending`. The RTL is not frozen: the east
-interface needs a change (runs/east-interface.rst).
+**Status: not signed off.** The macro has been taken to GDS twice. The second routed run
+(second-pass), with reworked east buffers, passes 21 of the sign-off command's checks, including
+the gate-level runs, the RTL match, power and static drop. It gives SIGNOFF FAIL on setup and hold
+at the east interface, on port register skew and on 46 slew misses, and on the pending rows of the
+first run that it no longer needs. Each open item is in `signoff/pending` with its figure and cause.
+The RTL is not frozen: the east interface needs a change that keeps its port registers within the
+port skew limit (runs/second-pass.rst).
 
 ## Targets and results
 
 | Target | Required | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz, setup slack >= 0 at sign-off | -77.1 ps at SS (43 east outputs, 38 endpoints from `east_org_ready`); FF met | first-pass |
-| Hold at SS, TT and FF | >= 0 | east outputs -85.2, -120.1, -102.9 ps; internal -23.9 ps at FF | first-pass |
-| Cells | about 50,000 (limit 100,000) | 55,630 at synthesis, 61,925 routed without taps and fillers (L = 4) | first-pass |
-| Cell area | | 9,285 um2 of a 26,211 um2 core | first-pass |
-| Outline | rectangle 2:1, 56% starting utilization | 232.2 x 116.1 um, 56.14% starting, 63.3% routed with taps | first-pass |
-| Routing | no overflow, no DRC | no overflow; 0 router violations; sign-off drc and lvs pass | first-pass |
-| SLVT share | at most 25% | 5.95% | first-pass |
-| Clock insertion and skew | at most 350 ps and 80 ps | `clk` 263.9 to 359.8 ps, 95.9 ps at SS; 177.7 to 264.7 ps, 86.9 ps at FF (extracted) | first-pass |
-| Forward delay `clk` to `east_clk` | within the constraints' 160 ps at SS, 125 ps at FF | 149.2 ps, 104.5 ps | first-pass |
-| Static IR drop | within 3% per rail (2% designed) | sign-off has no workload power yet; own estimate with vectorless TT power 2.43% on VDD, 2.28% on VSS | first-pass |
-| Power | reported | not measured: the workload fails on the final netlist (scan outputs) | first-pass |
-| Throughput | one candidate every 128/L cycles | 32 cycles at L = 4 (`FIGURE candidate_cycles`, bench run workload) | first-pass |
-| Latency | (128/L)(S N + 1) + 16 cycles | asserted on every job of every bench run | first-pass |
-| Bit-exact results | against the C model | all ten bench runs pass on the RTL and the synthesized netlist | first-pass |
-| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | first-pass |
-| Pins | east pins on their west twins' tracks and layers | 1,002 ports on their edges, 458 pairs matched | first-pass |
-| Scan | eight `clk` chains within one flip-flop, one `cfg_clk` chain | 8 x 1,246 or 1,247 and 136; shift simulation passes through all nine | first-pass |
-
-Run first-pass used the RTL of fa5db25 and the flow of 8230b4c; figures
+| Core clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz, setup slack >= 0 at sign-off | -37.0 ps at SS (33 endpoints), east outputs -36.3 ps (26); TT and FF met | second-pass |
+| Hold at SS, TT and FF | >= 0 | -52.2, -47.7, -48.3 ps (east readies into the east buffers); east outputs -27.0 ps at TT, -20.6 ps at FF | second-pass |
+| Port register skew | at most 50 ps | 126.1 ps at SS on 395 port registers (east buffers clocked late) | second-pass |
+| Cells | about 50,000 (limit 100,000) | 55,588 at synthesis, 63,529 routed without taps and fillers (L = 4) | second-pass |
+| Cell area | | 9,517 um2 of a 26,397 um2 core | second-pass |
+| Outline | rectangle 2:1, 56% starting utilization | 232.2 x 116.1 um, 56.1% starting, 64% routed with taps | second-pass |
+| Routing | no overflow, no DRC | no overflow; 0 router violations; sign-off drc and lvs pass | second-pass |
+| SLVT share | at most 25% | 5.3% | second-pass |
+| Clock insertion and skew | at most 350 ps and 80 ps | `clk` 266.7 to 434.5 ps, 167.8 ps at SS; 174.3 to 285.7 ps, 111.4 ps at FF (extracted); the latest pins are the east buffers' registers clocked 110 ps late | second-pass |
+| Forward delay `clk` to `east_clk` | within the constraints' 160 ps at SS, 125 ps at FF | 143.0 ps, 99.8 ps | second-pass |
+| Static IR drop | within 3% per rail (2% designed) | 0.98% VDD, 0.87% VSS (sign-off, workload power); the own split by layer group gives 2.33% and 2.15% with M6 to M4 and the rails over their budgets | second-pass |
+| Power | reported | 73.05 mW at TT on the workload, 42.3 mW of it in the SRAM views | second-pass |
+| Throughput | one candidate every 128/L cycles | 32 cycles at L = 4 (`FIGURE candidate_cycles`, bench run workload) | second-pass |
+| Latency | (128/L)(S N + 1) + 16 cycles | asserted on every job of every bench run | second-pass |
+| Bit-exact results | against the C model | all ten bench runs pass on the RTL, the synthesized and the final netlist | second-pass |
+| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | second-pass |
+| Pins | east pins on their west twins' tracks and layers | 1,002 ports on their edges, 458 pairs matched | second-pass |
+| Scan | eight `clk` chains within one flip-flop, one `cfg_clk` chain | shift simulation passes through all nine | second-pass |
+| Abutted pair | setup and hold >= 0 between two copies | met at SS and FF on every inter-copy group; forward hold +114.4 ps at SS, +57.2 ps at FF (own check on the block's timing views) | second-pass |
+Run second-pass used the RTL of efb1cb0 and the flow of f092d8a (runs/second-pass.rst); figures
 at SS and FF are from the sign-off command or from the own checks on the extracted layout.
 
 ## Tools
@@ -67,7 +70,7 @@ prints the sign-off verdict. Only SIGNOFF PASS is signed off; the own checks nev
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, global placement, chain stitching, placement repair |
 | `make cts cts_repair global_route detail_route fill final` | clock tree, repair, routing, fill, final database, DEF, netlist, SPEF and GDS |
-| `make eco` | timing repair on the routed database (`make final FINAL_SOURCE=eco` writes its views); not yet run |
+| `make eco` | timing repair on the routed database (`make final FINAL_SOURCE=eco` writes its views); not in the chain, since a trial on the first routed database passed 21 GB in its detailed route at four threads and was stopped |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks of targets that `signoff` does not measure (`checks/`) |
 | `make checks-faults` | each own check on a bad input, which it must fail |
