@@ -181,6 +181,10 @@ passed through all nine chains (8 x 1,253 or 1,254 and 136), the four-state rese
 SLVT share is 5.33%, the outline is exact with 55.88% at the floorplan and 63.73% routed, and
 every port is on its edge with the east pins on their west twins' tracks.
 
+Each own check with a bad input (``make checks-faults``: a broken chain, a limit one unit under the
+measured figure, a swapped Vt, a taller die, a smaller floorplan, a moved east pin, east outputs
+300 ps early in the pair's view, and a missing view) failed on it as it must.
+
 The floorplan check of CI failed on this netlist in two ways, both fixed: it did not follow a chain
 through the new ``scan_en`` gate in front of each scan output, and the sign-off configuration's feed
 points were those of the first run's grid, 0.27 um off the M9 strap ends of this floorplan, whose core

@@ -40,6 +40,7 @@ port skew limit (runs/second-pass.rst).
 | Pins | east pins on their west twins' tracks and layers | 1,002 ports on their edges, 458 pairs matched | second-pass |
 | Scan | eight `clk` chains within one flip-flop, one `cfg_clk` chain | shift simulation passes through all nine | second-pass |
 | Abutted pair | setup and hold >= 0 between two copies | met at SS and FF on every inter-copy group; forward hold +114.4 ps at SS, +57.2 ps at FF (own check on the block's timing views) | second-pass |
+
 Run second-pass used the RTL of efb1cb0 and the flow of f092d8a (runs/second-pass.rst); figures
 at SS and FF are from the sign-off command or from the own checks on the extracted layout.
 
