@@ -10,6 +10,7 @@
     "rtl/smvd_cost.v",
     "rtl/smvd_east_buffer.v",
     "rtl/smvd_east_copy.v",
+    "rtl/smvd_east_head.v",
     "rtl/smvd_east_order.v",
     "rtl/smvd_filter_lane.v",
     "rtl/smvd_gated_register.v",

@@ -18,16 +18,14 @@ module smvd_east_buffer #(
   output reg [1:0] level,
   output reg left,
   output reg out_valid,
-  output reg [WIDTH-1:0] out_data,
+  output [WIDTH-1:0] out_data,
   input out_ready
 );
 
   reg write_select;
-  reg read_select;
   reg [WIDTH-1:0] first_data;
   reg [WIDTH-1:0] second_data;
 
-  wire head_clk;
   wire first_clk;
   wire second_clk;
 
@@ -53,7 +51,6 @@ module smvd_east_buffer #(
   (* keep *) wire [1:0] level_leave = level_popped;
   (* keep *) wire write_stay = behind_push ^ write_select;
   (* keep *) wire write_leave = (behind_push & (level != 2'd1)) ^ write_select;
-  (* keep *) wire read_leave = level[1] ^ read_select;
   (* keep *) wire valid_stay = level_pushed != 2'd0;
   (* keep *) wire valid_leave = level_pushed[1];
 
@@ -61,12 +58,10 @@ module smvd_east_buffer #(
     if (!rst_n) begin
       level <= 2'd0;
       write_select <= 1'b0;
-      read_select <= 1'b0;
       left <= 1'b0;
     end else begin
       level <= pop ? level_leave : level_stay;
       write_select <= pop ? write_leave : write_stay;
-      read_select <= pop ? read_leave : read_select;
       left <= pop;
     end
   end
@@ -103,22 +98,21 @@ module smvd_east_buffer #(
     second_data <= push_data;
   end
 
-  // Head. It loads when it is empty or its beat leaves, from the oldest entry behind it or else
-  // from the west. The east ready reaches the head only through its clock gate's enable. The
-  // clock tree copies that gate for every 16 flip-flops, so the ready drives about ten enables
-  // instead of a select on every bit.
-  wire [WIDTH-1:0] behind_data = read_select ? second_data : first_data;
-  wire refill = pop | ~head_taken;
-
-  smvd_clock_gate u_head_gate (
+  // Head
+  smvd_east_head #(
+    .WIDTH(WIDTH)
+  ) u_head (
     .clk(clk),
-    .enable(refill),
-    .test_enable(scan_en),
-    .gated_clk(head_clk)
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .pop(pop),
+    .refill(pop | ~head_taken),
+    .level_stay_high(level_stay[1]),
+    .level_leave_high(level_leave[1]),
+    .push_data(push_data),
+    .first_data(first_data),
+    .second_data(second_data),
+    .out_data(out_data)
   );
-
-  always @(posedge head_clk) begin
-    out_data <= level[1] ? behind_data : push_data;
-  end
 
 endmodule

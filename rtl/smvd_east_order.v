@@ -22,7 +22,7 @@ module smvd_east_order #(
   input original_left,
   output room,
   output reg out_valid,
-  output reg [WIDTH-1:0] out_data,
+  output [WIDTH-1:0] out_data,
   input out_ready
 );
 
@@ -38,7 +38,6 @@ module smvd_east_order #(
   reg [2:0] second_window;
   reg [2:0] second_original;
 
-  wire head_clk;
   wire first_clk;
   wire second_clk;
 
@@ -161,19 +160,21 @@ module smvd_east_order #(
     second_data <= push_data;
   end
 
-  // Head, loaded when it is empty or its beat leaves. As in the other east buffers, the east
-  // ready reaches the head data only through the clock gate's enable.
-  wire [WIDTH-1:0] behind_data = read_select ? second_data : first_data;
-
-  smvd_clock_gate u_head_gate (
+  // Head
+  smvd_east_head #(
+    .WIDTH(WIDTH)
+  ) u_head (
     .clk(clk),
-    .enable(refill),
-    .test_enable(scan_en),
-    .gated_clk(head_clk)
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .pop(pop),
+    .refill(refill),
+    .level_stay_high(level_stay[1]),
+    .level_leave_high(level_leave[1]),
+    .push_data(push_data),
+    .first_data(first_data),
+    .second_data(second_data),
+    .out_data(out_data)
   );
-
-  always @(posedge head_clk) begin
-    out_data <= level[1] ? behind_data : push_data;
-  end
 
 endmodule
