@@ -125,18 +125,29 @@ foreach line [split $listing "\n"] {
 }
 
 # Layer groups
-# A group is made ideal by giving its layers and the vias up to them a micro-ohm per micron.
-# Drops with the rails ideal, and with everything below M7 ideal, split the total into the
-# rails, M6 to M4 and M9 to M7; each via counts with the layer on its top.
-proc set_resistances {ideal} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-  foreach layer $ideal {
-    if {[string match M* $layer]} {
-      set_layer_rc -layer $layer -resistance 1e-6 -capacitance 1e-10
-    } else {
-      set_layer_rc -via $layer -resistance 1e-6
+# Each group's drop is found with the other groups ideal, so that the grid above a group feeds it
+# evenly and the grid below it draws its current without loss. A group is made ideal by giving
+# its layers and the vias up to them a micro-ohm per square or cut; the rest keep the per-square
+# and per-cut resistances of the kit's technology in the database. Each via counts with the layer
+# on its top.
+set groups {
+  upper {M7 M8 M9 V6 V7 V8}
+  middle {M4 M5 M6 V3 V4 V5}
+  rails {M1 M2 M3 V1 V2}
+}
+set tech [ord::get_db_tech]
+foreach layer [concat {*}[dict values $groups]] {
+  set kit_resistance($layer) [[$tech findLayer $layer] getResistance]
+  if {$kit_resistance($layer) <= 0} {
+    fail "layer $layer has no resistance in the database"
+  }
+}
+
+proc set_resistances {real} {
+  global groups kit_resistance tech
+  dict for {group layers} $groups {
+    foreach layer $layers {
+      [$tech findLayer $layer] setResistance [expr {$group in $real ? $kit_resistance($layer) : 1e-6}]
     }
   }
 }
@@ -183,20 +194,19 @@ foreach net {VDD VSS} {
   close $channel
 
   set drops {}
-  foreach {step ideal} {
-    all {}
-    above_rails {M1 M2 M3 V1 V2}
-    upper {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5}
+  foreach {step real} {
+    all {upper middle rails}
+    upper {upper}
+    middle {middle}
+    rails {rails}
   } {
-    set_resistances $ideal
+    set_resistances $real
     analyze_power_grid -net $net -vsrc $vsrc -voltage_file $out/$net.$step.csv
     dict set drops $step [worst_drops $net $out/$net.$step.csv]
   }
   lassign [dict get $drops all] total sram
-  set above_rails [lindex [dict get $drops above_rails] 0]
-  set upper [lindex [dict get $drops upper] 0]
-  set figures [dict create upper $upper middle [expr {$above_rails - $upper}] rails [expr {$total - $above_rails}] \
-    sram $sram total $total]
+  set figures [dict create upper [lindex [dict get $drops upper] 0] middle [lindex [dict get $drops middle] 0] \
+    rails [lindex [dict get $drops rails] 0] sram $sram total $total]
   puts [format "ir_layers: %s worst drop %.3f%% of %.2f V at the cells and %.3f%% at the SRAM pins" $net $total $supply $sram]
   foreach group {upper middle rails sram total} {
     set value [dict get $figures $group]

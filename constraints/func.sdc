@@ -71,7 +71,12 @@ set_input_delay {*}$core_clock -max 450 [get_ports {org_valid org_inst org_addr[
 set_input_delay {*}$core_clock -min 0 [get_ports {org_valid org_inst org_addr[*] org_data[*]}]
 set_input_delay {*}$core_clock -max 450 [get_ports {dsc_valid dsc_inst dsc_last dsc_data[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {dsc_valid dsc_inst dsc_last dsc_data[*]}]
-set_output_delay {*}$core_clock -max 450 [get_ports {win_ready org_ready dsc_ready}]
+
+# The west readies come straight from registers, so they are held to 400 ps after the mean clock,
+# tighter than the 450 ps budget. The abutted copy's east readies then arrive within that plus the
+# forward delay, which sets their budget below.
+set ready_arrival 400
+set_output_delay {*}$core_clock -max [expr {1000 - $ready_arrival}] [get_ports {win_ready org_ready dsc_ready}]
 set_output_delay {*}$core_clock -min 0 [get_ports {win_ready org_ready dsc_ready}]
 
 # Result
@@ -81,14 +86,16 @@ set_output_delay {*}$core_clock -max 450 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {res_valid res_data[*]}]
 
 # East copies of the buses
-# The neighbour is clocked up to the forward delay later, so its readies arrive that much later
-# and our east outputs must hold until the forward delay plus 30 ps after our mean clock.
+# The abutted copy is clocked up to the forward delay later, so our east outputs must hold until
+# the forward delay plus 30 ps after our mean clock. Its readies come from its west ready registers
+# and arrive by the forward delay plus ready_arrival, 560 ps at SS. The budget never drops below
+# the 550 ps that the port limits ask for.
 set east_data [get_ports {east_win_valid east_win_inst east_win_bank[*] east_win_addr[*] east_win_data[*]
   east_org_valid east_org_inst east_org_addr[*] east_org_data[*]
   east_dsc_valid east_dsc_inst east_dsc_last east_dsc_data[*]}]
 set_output_delay {*}$core_clock -max 550 $east_data
 set_output_delay {*}$core_clock -min [expr {-($forward_hold + 30)}] $east_data
-set_input_delay {*}$core_clock -max [expr {550 + $forward_setup}] [get_ports {east_win_ready east_org_ready east_dsc_ready}]
+set_input_delay {*}$core_clock -max [expr {max(550, $ready_arrival + $forward_setup)}] [get_ports {east_win_ready east_org_ready east_dsc_ready}]
 set_input_delay {*}$core_clock -min 0 [get_ports {east_win_ready east_org_ready east_dsc_ready}]
 
 # Register port, 40% of cfg_clk at the west edge and 60% at the east edge

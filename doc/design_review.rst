@@ -76,8 +76,9 @@ First review
      - Hold between abutted copies at FF: east data can arrive inside the second copy's hold window.
      - serious
      - East data outputs must hold until the forward delay plus 30 ps after the mean clock at FF;
-       east ready and register inputs get 550 ps plus the forward delay.
-     - ``constraints/func.sdc``; each copy's sign-off at FF; pair timing on the views is not run yet
+       the west readies are held to 400 ps, so the east ready inputs get 400 ps plus the forward
+       delay (at least 550 ps), and the register inputs 2400 ps plus the forward delay.
+     - ``constraints/func.sdc``; each copy's sign-off at FF; pair timing on the views at SS and FF
    * - R10
      - The drop budget spent the whole 3% inside the macro.
      - minor

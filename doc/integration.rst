@@ -37,7 +37,9 @@ Timing
 ------
 
 The east data outputs are timed for 550 ps of output delay at SS and must hold until the forward
-delay plus 30 ps after the mean clock arrival. The forward delay from ``clk`` to ``east_clk`` is
+delay plus 30 ps after the mean clock arrival. The west readies are valid 400 ps after the mean
+clock arrival at SS, and the east ready inputs take 400 ps plus the forward delay, at least
+550 ps. Both figures assume that the east neighbour is another copy of the macro. The forward delay from ``clk`` to ``east_clk`` is
 bounded by 160 ps at SS and 125 ps at FF in the constraints, and the run records state the
 measured SS and FF values. The Liberty views of the macro are written
 from the routed database, one corner per session.

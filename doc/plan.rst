@@ -240,8 +240,10 @@ logic after the flip-flops, and the two beats behind it wait in entries written 
 pointer. The head loads when it is empty or its beat leaves, from the oldest entry behind it or else
 straight from the west. A beat accepted into an empty buffer is therefore presented at the next
 edge. The descriptor counts are kept as thermometer codes, and a registered east transfer shifts
-them by one place. Each east ready is only the last select in front of its own buffer's head, level,
-read pointer, east valid and registered transfer. The flow places the logic and registers between
+them by one place. The read pointer and the top level bit that choose the head's source are kept
+in one copy for every 16 head bits, since a single register of each drove up to 167 selects through
+a buffer chain. Each east ready is only the last select in front of its own buffer's head, level,
+pointers, east valid and registered transfer. The flow places the logic and registers between
 each east ready and the first register beside the ready pin, since the placer otherwise pulls them
 toward the west side that feeds them.
 
@@ -311,23 +313,30 @@ rest. Synthesis aims at 650 ps per stage. The placed design is judged at trial a
 slack of -50 ps, with scan flip-flops, clock gates, derates and uncertainty.
 
 Port budgets count from the mean clock arrival at the registers. West data inputs and ``res_ready``
-have 450 ps of input delay. East data outputs have 550 ps of output delay, the result and the west
-readies 450 ps. The register port has 40% of 4 ns at the west edge and 60% at the east edge. The
-second copy is clocked later than the first by the forward delay d (clock pin to ``east_clk``,
-at most 160 ps at SS and 125 ps at FF), so its east ready and register inputs get 550 ps plus d,
-and the east data outputs must hold until d plus 30 ps after the mean clock. Sign-off times one
-corner a session and takes that corner's bound; the flow, with both corners loaded, takes the SS
-bound for setup and the FF bound for hold.
+have 450 ps of input delay. East data outputs have 550 ps of output delay and the result 450 ps.
+The west readies come straight from registers and are held to 400 ps after the mean clock, tighter
+than their 450 ps budget. The register port has 40% of 4 ns at the west edge and 60% at the east
+edge. The second copy is clocked later than the first by the forward delay d (clock pin to
+``east_clk``, at most 160 ps at SS and 125 ps at FF). Its west readies therefore reach the first
+copy's east ready inputs by 400 ps plus d, which is 560 ps at SS, and those inputs get that or the
+550 ps of their port limit, whichever is larger. The register inputs get 2400 ps plus d, and the
+east data outputs must hold until d plus 30 ps after the mean clock. Sign-off times one corner a
+session and takes that corner's bound; the flow, with both corners loaded, takes the SS bound for
+setup and the FF bound for hold.
 
-The east buffers take their time from the clock. The registers that an east ready reaches (level,
-pointers, east valid, registered transfer and the descriptor head counts) and the head clock gates
-are clocked about 110 ps later than the rest, by five delay buffers that the clock tree stage puts
-in front of their clock pins. The ready paths, which start 710 ps into the cycle at SS, then have
-room for the clock gate's setup, and the head registers launch the east outputs late enough to
-hold 155 ps and the 8 ps hold uncertainty past the mean clock at FF with few delay cells. The
-hold that this moves onto the head registers' inputs is met by hold repair, since those paths start
-early in the cycle. The kit's delay cells (HB1xp67 to HB4xp67), which synthesis leaves out, are
-free for hold repair.
+The east buffers are clocked with the rest of the tree. An east ready reaches the level, the
+pointers, the east valid, the registered transfer, the descriptor head counts and the head clock
+gates. The gates need about 60 ps of setup at SS, which fits in the 410 ps that the ready budget
+leaves. The head registers drive the east outputs with no logic behind them, so the hold delay of
+about 110 ps at FF that the outputs need fits in front of the pins, within their 420 ps of setup
+at SS. The whole path may then be at most 2.3 times slower at SS than at FF, so the delay must
+come from cells whose delay grows little at SS. HB2xp67 is 1.84 times slower in SLVT, 2.2 times in
+RVT, and HB4xp67 in RVT 2.5 times. The clock tree repair stage therefore puts a chain of SLVT
+HB2xp67 in front of each east output's port buffer, beside it, and makes the port buffer SLVT as
+well. Each chain is as long as that output's hold at FF needs and its setup at SS allows, up to
+eight cells, and is kept from slew and setup repair. The next scan input behind each head
+register gets a buffer of its own, so that its hold repair adds no delay to the east output.
+HB1xp67 and HB2xp67 in LVT and RVT, which synthesis leaves out, are free for hold repair.
 
 Hold is checked at FF with 8 ps uncertainty. The window SRAM inputs need about 50 ps of hold.
 

@@ -16,7 +16,6 @@ CTS_LEAF_SINKS       ?= 6
 CTS_DELAY_BUFFER     ?= BUFx4_ASAP7_75t_SL
 CTS_DELAY_STEP_PS    ?= 22
 # Extra clock delay of the east buffers' ready-side registers and head registers, at SS
-CTS_EAST_DELAY_PS    ?= 110
 CTS_BALANCE_ROUNDS   ?= 3
 # own: delay buffers in front of early leaf and gate groups; levels: the tree builder's own
 CTS_BALANCE          ?= own
@@ -42,14 +41,22 @@ CTS_LIFT_MAX_LOADS   ?= 0
 
 # Timing repair after the tree
 # The SRAM inputs need about 50 ps of hold, which the Liberty views carry; the margin is on top.
+# Sign-off read hold up to 21 ps worse at FF than the flow's last repair on the second routed run.
 CTS_SETUP_MARGIN_PS  ?= 5
-HOLD_MARGIN_PS       ?= 4
-# Margins of repair_design after the tree and after global routing, in percent of the limits
-SLEW_MARGIN_PCT      ?= 20
+HOLD_MARGIN_PS       ?= 8
+# Delay cells in front of each east output's port buffer, at most (flow/cts_repair.tcl)
+EAST_HOLD_CELL       ?= HB2xp67_ASAP7_75t_SL
+EAST_HOLD_CELLS      ?= 8
+SCAN_SPLIT_CELL      ?= BUFx2_ASAP7_75t_R
+# Margins of repair_design after the tree and after global routing, in percent of the limits.
+# Routed test-enable nets at the east edge came out up to 35% slower than their estimate.
+SLEW_MARGIN_PCT      ?= 40
 CAP_MARGIN_PCT       ?= 10
-# The kit's delay cells, kept out of synthesis by the *xp* pattern, serve hold repair
-HOLD_CELLS           ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
-  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# The kit's smaller delay cells, kept out of synthesis by the *xp* pattern, serve hold repair. The
+# east outputs need about 110 ps of hold delay at FF inside 420 ps of setup at SS. HB3xp67 and
+# HB4xp67 are 2.3 to 2.5 times slower at SS than at FF, so with them repair ran out of setup room
+# on those outputs, while HB1xp67 and HB2xp67 are 1.9 to 2.2 times slower.
+HOLD_CELLS           ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 
 # Global route
 # Resources kept back on each layer for the detailed router
@@ -66,9 +73,9 @@ CELL_GDS             ?= $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_2
 FINAL_SOURCE         ?= filled
 
 export CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_BUFFERS CTS_GATE_CELL CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export CTS_BUFFER_DISTANCE CTS_LEAF_SLEW_PS CTS_LEAF_SINKS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS CTS_EAST_DELAY_PS
+export CTS_BUFFER_DISTANCE CTS_LEAF_SLEW_PS CTS_LEAF_SINKS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
 export CTS_BALANCE_ROUNDS CTS_BALANCE CTS_FORWARD_SPACING CTS_TRUNK_SPACING CTS_GATE_SINKS CTS_GATE_SPAN CTS_LEAF_SPAN CTS_CENTRE_DISTANCE CTS_LIFT_MAX_LOADS CTS_BALANCE_PERCENTILE CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_ADJUSTMENTS FILL_CELLS FINAL_SOURCE HOLD_CELLS
-export SLEW_MARGIN_PCT CAP_MARGIN_PCT
+export SLEW_MARGIN_PCT CAP_MARGIN_PCT EAST_HOLD_CELL EAST_HOLD_CELLS SCAN_SPLIT_CELL
 
 .PHONY: cts cts_repair global_route detail_route fill final eco
 
@@ -84,9 +91,10 @@ BACKEND_SCRIPTS = flow/load.tcl flow/report.tcl $(FLOW_SDC)
 # The stages after the tree also read the flow's own constraints of that step
 REPAIR_SCRIPTS = $(BACKEND_SCRIPTS) flow/tree_constraints.tcl
 CTS_VARS = $(COMMON_VARS) MACRO_HALO CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_BUFFERS CTS_GATE_CELL \
-  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_LEAF_SLEW_PS CTS_LEAF_SINKS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS CTS_EAST_DELAY_PS \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_LEAF_SLEW_PS CTS_LEAF_SINKS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS \
   CTS_BALANCE_ROUNDS CTS_BALANCE CTS_FORWARD_SPACING CTS_TRUNK_SPACING CTS_GATE_SINKS CTS_GATE_SPAN CTS_LEAF_SPAN CTS_CENTRE_DISTANCE CTS_LIFT_MAX_LOADS CTS_BALANCE_PERCENTILE
-CTS_REPAIR_VARS = $(COMMON_VARS) CTS_WIRE_LAYER CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS SLEW_MARGIN_PCT CAP_MARGIN_PCT
+CTS_REPAIR_VARS = $(COMMON_VARS) CTS_WIRE_LAYER CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS SLEW_MARGIN_PCT CAP_MARGIN_PCT \
+  EAST_HOLD_CELL EAST_HOLD_CELLS SCAN_SPLIT_CELL
 GLOBAL_ROUTE_VARS = $(COMMON_VARS) CTS_WIRE_LAYER ROUTE_ADJUSTMENTS CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS SLEW_MARGIN_PCT CAP_MARGIN_PCT
 DETAIL_ROUTE_VARS = $(COMMON_VARS) THREADS
 FILL_VARS = $(COMMON_VARS) FILL_CELLS

@@ -474,6 +474,46 @@ proc lift_gates {gates limit} {
 }
 lift_gates $gates $::env(CTS_LIFT_MAX_LOADS)
 
+# Flip-flops on branch nets
+# The tree builder hangs a few flip-flops on nets that drive tree buffers. Such a net spans its
+# branch, and a flip-flop 45 um from the driver saw 97 ps of clock slew at SS. Each moves to the
+# nearest leaf that drives no tree buffer.
+proc is_flop {iterm} {
+  return [expr {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]}]
+}
+
+proc drives_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc flops_to_leaves {root} {
+  set leaves [lindex [tree_nets $root] 1]
+  set pure [lmap net $leaves {expr {[drives_buffers $net] ? [continue] : $net}}]
+  set moved 0
+  foreach net $leaves {
+    if {![drives_buffers $net]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[is_flop $iterm]} {
+        set target [nearest $iterm $pure]
+        $iterm disconnect
+        $iterm connect $target
+        incr moved
+      }
+    }
+  }
+  puts "$moved flip-flops moved from branch nets to leaves"
+}
+foreach root $roots {
+  flops_to_leaves $root
+}
+
 split_leaves $::env(CTS_LEAF_SLEW_PS) $::env(CTS_LEAF_SINKS) $::env(CTS_LEAF_SPAN)
 
 # SRAMs on the register tree
@@ -601,43 +641,6 @@ if {$::env(CTS_BALANCE) eq "own"} {
   balance $clock_leaves $gates $sram_groups
   balance [lindex [tree_nets [lindex $roots 1]] 1] {} {}
 }
-
-# East buffers clocked late
-# The east readies arrive 710 ps into the cycle at SS, and the east outputs must hold 155 ps past
-# the mean clock at FF. Balanced with the rest, the ready paths into the head clock gates missed
-# setup by 60 ps, and over 300 east outputs missed hold by up to 54 ps with hold buffers in front
-# of them. The registers that the east readies reach, and the head registers behind their clock
-# gates, are therefore clocked CTS_EAST_DELAY_PS later. Their own inputs come from registers or
-# pins with room for the hold delay that this moves to them.
-proc delay_east {delay} {
-  set count [expr {int(round($delay / $::step))}]
-  set loads {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![string match u_east_copy.u_*_buffer.* $name]} {
-      continue
-    }
-    if {[string match ICG* $master] && [string match *.u_head_gate.* $name]} {
-      dict lappend loads [[[$inst findITerm CLK] getNet] getName] $name/CLK
-    } elseif {[string match SDFH* $master] && [regexp {\.(level|write_select|read_select|left|out_valid|head_window|head_original)} $name]} {
-      dict lappend loads [[[$inst findITerm CLK] getNet] getName] $name/CLK
-    }
-  }
-  set added 0
-  dict for {net pins} $loads {
-    set location [lmap value [[driver_of [$::block findNet $net]] getLocation] {expr {double($value) / $::dbu}}]
-    for {set k 0} {$k < $count} {incr k} {
-      set net [[[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet] getName]
-      set inserted [insert_buffer -buffer_cell $::delay_buffer -net $net -load_pins $pins \
-        -location $location -buffer_name clk_east_buf -net_name clk_east_net]
-      set pins [list [get_full_name $inserted]/A]
-      incr added
-    }
-  }
-  puts "east buffers: [dict size $loads] clock nets delayed by $count buffers each, $added in all"
-}
-delay_east $::env(CTS_EAST_DELAY_PS)
 
 # Forward chains back on their clock ports
 foreach iterm $forward_inputs {

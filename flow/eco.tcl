@@ -43,10 +43,10 @@ remove_fillers
 global_route -start_incremental
 unset_dont_use $::env(SLVT_CELLS)
 unset_dont_use $::env(HOLD_CELLS)
+keep_east_hold 1
 repair_design
-east_output_budget 700
 repair_timing -setup -skip_gate_cloning
-east_output_budget 550
+keep_east_hold 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
 # Only new and resized cells move: the others are locked while the placer legalizes

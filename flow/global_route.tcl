@@ -24,10 +24,10 @@ estimate_parasitics -global_routing
 read_constraints_again {estimate_parasitics -global_routing}
 report_wns -digits 1
 report_worst_slack -min -digits 1
+keep_east_hold 1
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
-east_output_budget 700
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -skip_gate_cloning
-east_output_budget 550
+keep_east_hold 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 check_placement -verbose
