@@ -382,7 +382,9 @@ Floorplan
 
 The outline is a rectangle twice as wide as high at 56% starting utilization, macros included.
 With about 6,000 um2 of cells and 7,174 um2 of SRAM the core is near 218 by 109 um. It is fixed at
-RTL freeze from the synthesized area. Data flows west to east, and each list's logic sits between
+RTL freeze from the synthesized area. The RTL is frozen at commit 4e8bc98, whose 7,608 um2 of
+synthesized cells and 7,174 um2 of SRAM give a die of 232.2 by 116.1 um at 56.0% starting
+utilization. Later RTL changes need a reason from a report, a review or a failing test. Data flows west to east, and each list's logic sits between
 its own two banks.
 
 .. list-table::

@@ -120,3 +120,14 @@ figures are the ``signoff`` command's, worst over its corners.
      - 63,529
      - 9,517 cells (sign-off)
      - ``second-pass.rst``
+   * - third-pass
+     - 4e8bc98 (RTL), 9ba67af (flow)
+     - routed, filled, GDS, sign-off
+     - -35.8 (sign-off)
+     - -243.8 (flow)
+     - -14.3 at TT, -23.8 at FF (sign-off, east outputs)
+     - none
+     - 0 (router); sign-off drc passes
+     - 66,315
+     - 9,534 cells (sign-off)
+     - ``third-pass.rst``

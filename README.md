@@ -9,39 +9,39 @@ review), and the runs that decided something are in `runs/`.
 
 <img src="runs/layout.png" width="640" alt="routed smvd: SRAMs orange, flip-flops dark blue, other cells and fillers light blue, pins red">
 
-**Status: not signed off.** The macro has been taken to GDS twice. The second routed run
-(second-pass), with reworked east buffers, passes 21 of the sign-off command's checks, including
-the gate-level runs, the RTL match, power and static drop. It gives SIGNOFF FAIL on setup and hold
-at the east interface, on port register skew and on 46 slew misses, and on the pending rows of the
-first run that it no longer needs. Each open item is in `signoff/pending` with its figure and cause.
-The RTL is not frozen: the east interface needs a change that keeps its port registers within the
-port skew limit (runs/second-pass.rst).
+**Status: not signed off.** The RTL is frozen at 4e8bc98, with a die of 232.2 by 116.1 um. The
+macro has been taken to GDS three times. The third routed run (third-pass) passes 25 of the sign-off
+command's checks, among them the port register skew, the clock tree and every electrical limit. It
+gives SIGNOFF FAIL on setup and hold at the east data outputs, a few input paths and the
+`chain_pos` feedthrough, and on two pending rows of the second run that it no longer needed, now
+removed. Each open item is in
+`signoff/pending` with its figure and cause (runs/third-pass.rst).
 
 ## Targets and results
 
 | Target | Required | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz, setup slack >= 0 at sign-off | -37.0 ps at SS (33 endpoints), east outputs -36.3 ps (26); TT and FF met | second-pass |
-| Hold at SS, TT and FF | >= 0 | -52.2, -47.7, -48.3 ps (east readies into the east buffers); east outputs -27.0 ps at TT, -20.6 ps at FF | second-pass |
-| Port register skew | at most 50 ps | 126.1 ps at SS on 395 port registers (east buffers clocked late) | second-pass |
-| Cells | about 50,000 (limit 100,000) | 55,588 at synthesis, 63,529 routed without taps and fillers (L = 4) | second-pass |
-| Cell area | | 9,517 um2 of a 26,397 um2 core | second-pass |
-| Outline | rectangle 2:1, 56% starting utilization | 232.2 x 116.1 um, 56.1% starting, 64% routed with taps | second-pass |
-| Routing | no overflow, no DRC | no overflow; 0 router violations; sign-off drc and lvs pass | second-pass |
-| SLVT share | at most 25% | 5.3% | second-pass |
-| Clock insertion and skew | at most 350 ps and 80 ps | `clk` 266.7 to 434.5 ps, 167.8 ps at SS; 174.3 to 285.7 ps, 111.4 ps at FF (extracted); the latest pins are the east buffers' registers clocked 110 ps late | second-pass |
-| Forward delay `clk` to `east_clk` | within the constraints' 160 ps at SS, 125 ps at FF | 143.0 ps, 99.8 ps | second-pass |
-| Static IR drop | within 3% per rail (2% designed) | 0.98% VDD, 0.87% VSS (sign-off, workload power); the own split by layer group gives 2.33% and 2.15% with M6 to M4 and the rails over their budgets | second-pass |
-| Power | reported | 73.05 mW at TT on the workload, 42.3 mW of it in the SRAM views | second-pass |
-| Throughput | one candidate every 128/L cycles | 32 cycles at L = 4 (`FIGURE candidate_cycles`, bench run workload) | second-pass |
-| Latency | (128/L)(S N + 1) + 16 cycles | asserted on every job of every bench run | second-pass |
-| Bit-exact results | against the C model | all ten bench runs pass on the RTL, the synthesized and the final netlist | second-pass |
-| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | second-pass |
-| Pins | east pins on their west twins' tracks and layers | 1,002 ports on their edges, 458 pairs matched | second-pass |
-| Scan | eight `clk` chains within one flip-flop, one `cfg_clk` chain | shift simulation passes through all nine | second-pass |
-| Abutted pair | setup and hold >= 0 between two copies | met at SS and FF on every inter-copy group; forward hold +114.4 ps at SS, +57.2 ps at FF (own check on the block's timing views) | second-pass |
+| Core clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz, setup slack >= 0 at sign-off | east outputs -35.8 ps (18 of 495), inputs -17.1 ps; TT and FF met | third-pass |
+| Hold at SS, TT and FF | >= 0 | -0.01 ps at SS, -1.4 ps at FF inside; east outputs -14.3 ps at TT (49 of 492), -23.8 ps at FF (140) | third-pass |
+| Port register skew | at most 50 ps | 45.9 ps | third-pass |
+| Cells | about 50,000 (limit 100,000) | 55,906 at synthesis, 66,315 routed without taps and fillers (L = 4) | third-pass |
+| Cell area | | 9,534 um2 of a 26,397 um2 core | third-pass |
+| Outline | rectangle 2:1, 56% starting utilization | 232.2 x 116.1 um, 56.0% starting, 63.8% routed | third-pass |
+| Routing | no overflow, no DRC | no overflow; 0 router violations; sign-off drc and lvs pass | third-pass |
+| SLVT share | at most 25% | 6.25% | third-pass |
+| Clock insertion and skew | at most 350 ps and 80 ps | `clk` 278.4 to 356.7 ps, 78.3 ps at SS; 183.7 to 254.0 ps, 70.2 ps at FF (extracted); the SS insertion is 6.7 ps over | third-pass |
+| Forward delay `clk` to `east_clk` | within the constraints' 160 ps at SS, 125 ps at FF | 158.6 ps, 112.1 ps | third-pass |
+| Static IR drop | within 3% per rail (2% designed) | 0.97% VDD, 0.96% VSS (sign-off, workload power); the own check by layer group reads 2.83% and 2.69%, 2.4 to 3 times sign-off at every instance, for a reason not yet found | third-pass |
+| Power | reported | 72.36 mW at TT on the workload, 42.2 mW of it in the SRAM views | third-pass |
+| Throughput | one candidate every 128/L cycles | 32 cycles at L = 4 (`FIGURE candidate_cycles`, bench run workload) | third-pass |
+| Latency | (128/L)(S N + 1) + 16 cycles | asserted on every job of every bench run | third-pass |
+| Bit-exact results | against the C model | all ten bench runs pass on the RTL, the synthesized and the final netlist | third-pass |
+| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | third-pass |
+| Pins | east pins on their west twins' tracks and layers | every port on its edge, east pins on their west twins' tracks | third-pass |
+| Scan | eight `clk` chains within one flip-flop, one `cfg_clk` chain | shift simulation passes through all nine | third-pass |
+| Abutted pair | setup and hold >= 0 between two copies | met at SS and FF on every inter-copy group; ready setup +142.4 ps at SS, forward hold +37.6 ps at FF (own check on the block's timing views) | third-pass |
 
-Run second-pass used the RTL of efb1cb0 and the flow of f092d8a (runs/second-pass.rst); figures
+Run third-pass used the RTL of 4e8bc98 and the flow of 9ba67af (runs/third-pass.rst); figures
 at SS and FF are from the sign-off command or from the own checks on the extracted layout.
 
 ## Tools
