@@ -224,6 +224,11 @@ Scan shift passed through all nine chains, the four-state reset run passed, the 
 6.25%, the outline is exact with 56.02% at the floorplan and 63.79% routed, and every port is on its
 edge with the east pins on their west twins' tracks.
 
+Each own check with a bad input (``make checks-faults``: a broken chain, a limit one unit under the
+measured figure, a swapped Vt, a taller die, a smaller floorplan, a moved east pin, east outputs
+300 ps early in the pair's view, and a missing view) failed on it as it must, the drop check by
+layer group with its new method included.
+
 Trials after this run
 ---------------------
 
