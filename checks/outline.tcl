@@ -46,8 +46,8 @@ set core [$block getCoreArea]
 set final [expr {100.0 * [cell_area $block CORE_SPACER] / [$core area]}]
 
 # Utilization at the floorplan
-# The die width steps by the chip grid pitch, so the core must be within half a pitch of the
-# width that holds the floorplan's cells and macros at the target in a 2:1 core.
+# The outline is frozen, so a later netlist may start a little off the target. More than 1.5
+# points off calls for a new outline.
 if {![file readable $::env(FLOORPLAN_DB)]} {
   fail "cannot read $::env(FLOORPLAN_DB)"
 }
@@ -61,11 +61,9 @@ if {[$start_die dx] != [$die dx] || [$start_die dy] != [$die dy]} {
 }
 set area [cell_area $start_block {CORE_SPACER CORE_WELLTAP}]
 set starting [expr {100.0 * $area / [$start_core area]}]
-set ideal [expr {sqrt(2.0 * $area / ($target / 100.0))}]
-set step [expr {$::env(CHIP_GRID_PITCH) * $dbu}]
-set near [expr {abs([$start_core dx] - $ideal) <= $step / 2}]
-puts [format "utilization: %.2f%% at the floorplan, core %.3f um wide against %.3f um at %.0f%%; %.2f%% now with taps" \
-  $starting [expr {double([$start_core dx]) / $dbu}] [expr {$ideal / $dbu}] $target $final]
+set near [expr {abs($starting - $target) <= 1.5}]
+puts [format "utilization: %.2f%% at the floorplan on the frozen %.3f by %.3f um die, against %.0f%%; %.2f%% now with taps" \
+  $starting [expr {double([$start_die dx]) / $dbu}] [expr {double([$start_die dy]) / $dbu}] $target $final]
 
 puts [format "CHECK utilization_start %.2f %.0f %s" $starting $target [expr {$near ? "PASS" : "FAIL"}]]
 puts [format "CHECK utilization_final %.2f report PASS" $final]

@@ -29,8 +29,7 @@ proc um {value} {
 }
 
 # Settings
-expect {$::env(CORE_UTILIZATION) == 56} {starting utilization is set to $::env(CORE_UTILIZATION)%, not 56%}
-expect {$::env(ASPECT_RATIO) == 2} {aspect ratio is set to $::env(ASPECT_RATIO), not 2}
+expect {$::env(DIE_WIDTH) == 232.2 && $::env(DIE_HEIGHT) == 116.1} {die is set to $::env(DIE_WIDTH) by $::env(DIE_HEIGHT) um, not the frozen 232.2 by 116.1 um}
 expect {$::env(MAX_ROUTING_LAYER) eq "M7"} {signals may reach $::env(MAX_ROUTING_LAYER), not only M1 to M7}
 expect {$::env(SCAN_CHAINS_CLK) == 8 && $::env(SCAN_CHAINS_CFG) == 1} {scan chains are set to $::env(SCAN_CHAINS_CLK) and $::env(SCAN_CHAINS_CFG)}
 
@@ -43,8 +42,7 @@ expect {$width == 2 * $height} {die is [um $width] by [um $height] um, not 2:1}
 set pitch [expr {round($::env(CHIP_GRID_PITCH) * $dbu)}]
 expect {$width % $pitch == 0} {die width [um $width] um is not a whole number of [um $pitch] um pitches}
 
-# Utilization, macros included: 56% at the floorplan within the rounding of the outline, and
-# room left for the clock tree and hold buffers once placed
+# Utilization, macros included: near 56% at the floorplan on the frozen outline, and room left for the clock tree and hold buffers once placed
 set report [open $::env(OUT)/floorplan.rpt]
 regexp {utilization_pct ([\d.]+)} [read $report] -> starting
 close $report

@@ -38,9 +38,13 @@ TIELO_CELL      = TIELOx1_ASAP7_75t_L L
 FEEDTHROUGH_BUFFER = BUFx4_ASAP7_75t_L A Y
 
 # Floorplan
+# The outline is frozen with the RTL at 4e8bc98: a 2:1 die, a whole number of chip grid pitches
+# wide, that held the synthesized cells and the SRAMs at 56% starting utilization. The core margin
+# is three rows.
+DIE_WIDTH        = 232.2
+DIE_HEIGHT       = 116.1
+CORE_MARGIN      = 0.81
 CORE_UTILIZATION = 56
-ASPECT_RATIO     = 2
-CORE_MARGIN      = 0.54
 # Chip grid pitch of the M8 and M9 straps, with one VDD and one VSS strap in each. The die width
 # is a whole number of pitches.
 CHIP_GRID_PITCH  = 5.4

@@ -18,34 +18,16 @@ proc um {value} {
 }
 
 # Outline
-# The core holds the synthesized cells and the SRAMs at the starting utilization, and the die is
-# twice as wide as high. Its width is rounded up to whole chip grid pitches, so that abutted copies
-# continue the M8 and M9 straps, and the margin around the core then takes up the rounding, in
-# whole rows, so the utilization stays within a fraction of a point of the target. The margin is at
-# least CORE_MARGIN, two rows, so that the outer rails get their vias.
+# The die is frozen with the RTL, so it comes from the settings rather than from the synthesized
+# area (the plan derives it). The starting utilization is reported against the target below.
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set pitch $::env(CHIP_GRID_PITCH)
-set row 0.27
-set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set ratio $::env(ASPECT_RATIO)
-set core_width [expr {sqrt($area / $target * $ratio)}]
-set width [expr {$pitch * ceil(($core_width + 2 * $::env(CORE_MARGIN)) / $pitch - 1e-6)}]
-set height [expr {$width / $ratio}]
-
+set width $::env(DIE_WIDTH)
+set height $::env(DIE_HEIGHT)
 set margin $::env(CORE_MARGIN)
-set best_error 1.0
-for {set rows [expr {int(round($::env(CORE_MARGIN) / $row))}]} {$rows <= 40} {incr rows} {
-  set trial [expr {$rows * $row}]
-  set utilization [expr {$area / (($width - 2 * $trial) * ($height - 2 * $trial))}]
-  if {abs($utilization - $target) < $best_error} {
-    set best_error [expr {abs($utilization - $target)}]
-    set margin $trial
-  }
-}
 
 initialize_floorplan -die_area "0 0 $width $height" \
   -core_area "$margin $margin [expr {$width - $margin}] [expr {$height - $margin}]" -site asap7sc7p5t
@@ -224,6 +206,7 @@ set report [open $out/floorplan.rpt w]
 puts $report "die_um [format "%.3f %.3f" $width $height]"
 puts $report "cell_and_macro_area_um2 [format %.1f $area]"
 puts $report "utilization_pct [format %.2f [expr {100 * $area / $core_area}]]"
+puts $report "utilization_target_pct $::env(CORE_UTILIZATION)"
 close $report
 
 write_db $out/floorplan.odb

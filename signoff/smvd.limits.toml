@@ -117,3 +117,9 @@ load_ff = 10
 figure = "candidate_cycles_times_lanes"
 value = "bench_candidate_cycles * bench_lanes"
 max = 128
+
+# Outline frozen with the RTL: 232.2 x 116.1 um, the 2:1 rectangle at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26950
+max = 26970
