@@ -458,7 +458,11 @@ gives, which is never before the window and original beats accepted with it or b
    * - ``core_reset``
      - a core reset in mid-traffic with valid high and an access in the first cycle after release,
        then a reset behind a running job with the next load under way, after which the slots written
-       before it are read without a reload and every west ready is up at the first edge allowed
+       before it are read without a reload and every west ready is up at the first edge allowed.
+       ``STATUS`` and ``JOBS`` are read back to back across each release and must keep the sample
+       held through the reset until the core may answer again. Last, a job whose first-read words
+       hold other samples is reset at each of the first 12 edges after its descriptor and sent
+       again once those words are written back, so its first row must be read from the banks
    * - ``cfg_reset``
      - a register-port reset during a local or forwarded access while jobs run, and an access in the
        first cycle after release
@@ -477,14 +481,14 @@ Known weaknesses of the bench:
   descriptor beat and at a slot boundary, and the banks are idle in the last two cycles of every
   slot, so two-entry queues always drain before the first read. A copy of the RTL without the fence
   passes every run.
-* The forced read on the first command of a candidate (``cmd_first``) never changes a result: the
-  last word read by one candidate and the first word read by the next are always at different
-  addresses, so a mutant that inverts it survives.
-* The 15-cycle idle of the core side of the status handshake after a core reset protects against
-  an acknowledge still in flight, which a zero-delay simulation with these clock ratios does not
-  produce, so a mutant that removes it survives.
-* The reset of the original-row take (``org_take`` in the sequencer) cannot be seen at the ports. A
-  core reset that lands on an original read lets a copy without this reset load one more row into
-  the residual stage, but the command pipeline restarts from a job's first row, and every output
-  row loads its own original row before its residual is formed. The extra row is never used, so a
-  mutant that removes this reset survives.
+* The 15-cycle idle of the core side of the status handshake after a core reset is checked only
+  through its timing, by the reads that straddle each release. The acknowledge still in flight that
+  it guards against does not arise in a zero-delay simulation with these clock ratios.
+* The reset of the original-row take (``org_take`` in the sequencer) cannot be seen at the ports
+  under any input sequence, so a mutant that removes it is equivalent. Without the reset, a core
+  reset that lands on an original read loads one more row into the residual stage. That row register
+  feeds only the residuals, which count only while their valid is set, and every reset that reaches
+  the logic, even one shorter than the four-cycle minimum, clears that valid and the command
+  pipeline. The next job then starts from its first row, and every output row loads its own original
+  row before its residual is formed, so the extra row is always overwritten before use. The mutant
+  check reports it as a survivor when its proof does not finish in time.

@@ -163,6 +163,14 @@
   longint core_rise = NEVER;
   bit     core_flush_pending = 1'b0;
 
+  // The core may first answer the status handshake at edge core_rise + 18, once the logic has left
+  // reset at core_rise + 2 and idled for 15 cycles. We take one edge less. A read taken up to the
+  // second cfg_clk edge after that one still returns the sample from before the reset.
+  int     status_idle_edges = 17;
+  real    status_answer_ns = -1.0;
+  int     status_edges_after = 0;
+  longint status_fresh_edge = NEVER;
+
   function automatic bit core_quiet_edge(input longint at_edge);
     return at_edge >= core_fall + 3 && at_edge <= core_rise + 3;
   endfunction
@@ -716,6 +724,8 @@
   endfunction
 
   always @(posedge clk) begin
+    if (cycle == core_rise + status_idle_edges)
+      status_answer_ns = $realtime;
     if (cycle >= 3) begin
       monitor_core_reset();
       monitor_result();
@@ -1014,5 +1024,10 @@
     drive_cfg();
     drive_neighbour_cfg(owner_pending, owner);
     jobs_history[cfg_cycle % 64] = results_since_clear;
+    if (status_answer_ns >= 0.0 && $realtime > status_answer_ns && status_fresh_edge == NEVER) begin
+      status_edges_after++;
+      if (status_edges_after == 2)
+        status_fresh_edge = cfg_cycle;
+    end
     cfg_cycle++;
   end

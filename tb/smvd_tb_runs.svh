@@ -335,11 +335,37 @@
     cfg_settle();
   endtask
 
+  // Reads taken before the core can answer the status handshake again return the sample that was
+  // held through the reset
+  function automatic void check_status_held(input longint reads[$], input logic [31:0] held_status,
+                                            input logic [31:0] held_jobs);
+    int checked;
+    logic [31:0] held;
+    checked = 0;
+    foreach (reads[k]) begin
+      if (!cfg_done[reads[k]] || cfg_lost[reads[k]])
+        fail("status read across the core release not completed");
+      if (cfg_when[reads[k]] - 1 <= status_fresh_edge) begin
+        held = k % 2 == 0 ? held_status : held_jobs;
+        if (cfg_result[reads[k]] !== held)
+          fail($sformatf("%s reads %08h, acknowledged at cfg_clk edge %0d, before the core could answer after its reset (edge %0d); expected the held %08h",
+                         k % 2 == 0 ? "STATUS" : "JOBS", cfg_result[reads[k]], cfg_when[reads[k]], status_fresh_edge + 1, held));
+        checked++;
+      end
+    end
+    if (checked == 0)
+      fail("no status read taken before the core could answer after its reset");
+    $display("core_reset: %0d status reads held across the release, STATUS %08h JOBS %08h", checked, held_status, held_jobs);
+  endfunction
+
   // Core reset in mid-traffic, with valid high on every port
   task automatic core_reset_episode(input int episode, input int first);
     longint fall_edge;
     int neighbour_rows = 16;
     int neighbour_descriptors = 4;
+    logic [31:0] held_status;
+    logic [31:0] held_jobs;
+    longint status_reads[$];
 
     // Two jobs stored, the next load and neighbour descriptors under way
     east_ready_percent = episode == 1 ? 100 : 60;
@@ -373,6 +399,8 @@
     reg_write(own_register(4), 32'hc0de_0000 + episode);
     reg_expect(own_register(4), 32'hc0de_0000 + episode, 32'hffff_ffff, "SCRATCH during core reset");
     cfg_settle();
+    cfg_read(own_register(1), held_status);
+    cfg_read(own_register(2), held_jobs);
 
     // Fresh traffic waits at the ports through the release
     window_queue.delete();
@@ -386,6 +414,13 @@
     for (int k = 0; k < 3; k++)
       request_job((first + 3 + k) % job_count, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1);
     @(posedge clk);
+
+    // Status reads back to back across the release
+    status_answer_ns = -1.0;
+    status_edges_after = 0;
+    status_fresh_edge = NEVER;
+    for (int k = 0; k < 8; k++)
+      status_reads.push_back(cfg_push(1'b0, own_register(1 + k % 2), 32'd0, 1'b0, 32'd0, 32'd0, "status across the core release", 0));
     #(period_ns * 0.4);
     rst_n = 1'b1;
     core_rise = cycle;
@@ -393,6 +428,7 @@
     // Counters cleared; the fresh jobs have not reached their descriptors yet
     status_expect(1'b0, 1'b0, 1'b0, 0, "after core reset");
     cfg_settle();
+    check_status_held(status_reads, held_status, held_jobs);
     wait_jobs();
     wait_east_drained();
   endtask
@@ -462,6 +498,82 @@
     wait_east_drained();
   endtask
 
+  // Vertical phase of a job's first offset on one list
+  function automatic int first_phase_y(input int job, input int list);
+    logic [63:0] header;
+    int dy;
+    header = vec_dsc[16 * job];
+    dy = int'($signed(vec_dsc[16 * job + 2][13:8]));
+    return list == 0 ? (int'(header[23:22]) + dy) & 3 : (int'(header[27:26]) - dy) & 3;
+  endfunction
+
+  // A job whose first horizontal row reaches the result on both lists: one sub-block, offset 0 the
+  // model's winner, and vertical phases of 1 or 2, whose top tap is not zero
+  function automatic int first_rows_job();
+    for (int j = 0; j < job_count; j++)
+      if (!job_malformed(j) && job_subblocks(j) == 1 && vec_res[j][28:24] == 5'd0
+          && first_phase_y(j, 0) % 3 != 0 && first_phase_y(j, 1) % 3 != 0)
+        return j;
+    return -1;
+  endfunction
+
+  // Core reset within the first rows of a candidate, swept over the edges after the descriptor. The
+  // job starts on other samples in its first-read words, which are written back after the reset,
+  // and the same job sent again must read them from the banks.
+  task automatic core_reset_first_rows();
+    int job;
+    int lines[$];
+    int window_base;
+    longint fall_edge;
+    int delays = 12;
+
+    load_set("winners");
+    job = first_rows_job();
+    if (job < 0)
+      fail("set winners has no job for the first-row reset");
+    first_read_lines(job, lines);
+    window_base = 64 * job_window_slot(job);
+    request_job(job, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    wait_runner();
+
+    for (int delay = 0; delay < delays; delay++) begin
+      foreach (lines[k])
+        push_window(chain_pos, lines[k] / 64, window_base + lines[k] % 64, {8'd0, {12{10'h3ff}}});
+      while (!loads_taken())
+        @(posedge clk);
+      request_job(job, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0);
+      wait_runner();
+      while (descriptor_queue.size() > 0 || descriptor_pending)
+        @(posedge clk);
+
+      // Pin low delay edges after the last descriptor beat
+      #(period_ns * 0.35);
+      while (cycle <= last_own_descriptor_edge + delay) begin
+        @(posedge clk);
+        #(period_ns * 0.35);
+      end
+      rst_n = 1'b0;
+      core_fall = cycle;
+      core_rise = NEVER;
+      core_flush_pending = 1'b1;
+      fall_edge = cycle;
+      while (cycle <= fall_edge + 5)
+        @(posedge clk);
+      #(period_ns * 0.6);
+      rst_n = 1'b1;
+      core_rise = cycle;
+
+      // First-read words written back, then the same job
+      foreach (lines[k])
+        push_window(chain_pos, lines[k] / 64, window_base + lines[k] % 64, vec_win[256 * job + lines[k]]);
+      while (!loads_taken())
+        @(posedge clk);
+      request_job(job, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1);
+      wait_jobs();
+    end
+    $display("core_reset: job %0d of set %s restarted after a core reset at %0d edges after its descriptor", job, set_name, delays);
+  endtask
+
   task automatic run_core_reset();
     int episodes = 3;
     load_set("sizes");
@@ -473,6 +585,7 @@
     for (int episode = 0; episode < episodes; episode++)
       core_reset_episode(episode, (4 * episode + 2) % job_count);
     core_reset_kept(12, 13, 14);
+    core_reset_first_rows();
   endtask
 
   // Register-port reset in mid-handshake while jobs run
