@@ -22,42 +22,35 @@ if {[info exists ::env(IR_UPPER_LIMIT)]} {
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
-foreach library [concat $::env(TT_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $library
-}
-read_sdc $::env(CHECK_SDC)
 
-# Parasitics for the switching power
-set routed 1
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-    set routed 0
-    break
+# Supply of both nets, which the solver cannot take from a Liberty in the sign-off case
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0
+
+# SRAMs draw the power that the specification assumes on top of their own
+set macro_power {fakeram_256x128 0.006 fakeram7_64x256 0.004}
+set sram_power {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power $master]} {
+    dict set sram_power [$inst getName] [dict get $macro_power $master]
   }
 }
-set_propagated_clock [all_clocks]
-if {$routed} {
-  # The extraction reaches the timer only through a SPEF
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  file mkdir $::env(CHECK_OUT)
-  set spef [file join $::env(CHECK_OUT) parasitics_[pid].spef]
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-  puts "ir_layers: estimate, the layout is not routed and wire loads come from placement"
+set sram_names [dict keys $sram_power]
+if {[llength $sram_names] != 5} {
+  fail "found [llength $sram_names] SRAMs, not 5"
 }
 
 # Cell power from the sign-off power run, else vectorless
+# Once a Liberty is read, the solver adds the timer's power of every instance to the power set
+# here. So the sign-off power is applied with no Liberty read, and the vectorless estimate sets
+# only the SRAMs' added power.
 if {[file readable $::env(SIGNOFF_POWER)]} {
   set file [open $::env(SIGNOFF_POWER)]
   if {[gets $file] ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
     fail "unexpected header in $::env(SIGNOFF_POWER)"
   }
-  set count 0
+  set powered {}
   while {[gets $file line] >= 0} {
     lassign [split $line "\t"] name cell internal switching leakage total
     # The database keeps the brackets of register names escaped
@@ -69,34 +62,54 @@ if {[file readable $::env(SIGNOFF_POWER)]} {
       fail "unparsed line of $::env(SIGNOFF_POWER): $line"
     }
     set name [$inst getName]
+    if {[dict exists $sram_power $name]} {
+      set total [expr {$total + [dict get $sram_power $name]}]
+    }
     set_pdnsim_inst_power -inst $name -power $total
-    dict set power $name $total
-    incr count
+    dict set powered $name $total
   }
   close $file
-  puts "ir_layers: power of $count instances from $::env(SIGNOFF_POWER)"
-} else {
-  puts "ir_layers: estimate, no sign-off power run, so cell power is vectorless at TT with the timer's default activity"
-}
-
-# SRAMs draw their Liberty power and the power that the specification assumes on top
-set macro_power {fakeram_256x128 0.006 fakeram7_64x256 0.004}
-set sram_names {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $macro_power $master]} {
-    set name [$inst getName]
-    if {[info exists power] && [dict exists $power $name]} {
-      set own [dict get $power $name]
-    } else {
-      set own [lindex [sta::instance_power [get_cells $name] [sta::cmd_scene]] 3]
-    }
-    set_pdnsim_inst_power -inst $name -power [expr {$own + [dict get $macro_power $master]}]
-    lappend sram_names $name
+  set missing [expr {[llength [$block getInsts]] - [dict size $powered]}]
+  if {$missing != 0} {
+    fail "$missing instances of $::env(CHECK_DB) have no power in $::env(SIGNOFF_POWER)"
   }
-}
-if {[llength $sram_names] != 5} {
-  fail "found [llength $sram_names] SRAMs, not 5"
+  set watts [tcl::mathop::+ {*}[dict values $powered]]
+  puts [format "ir_layers: %.2f mW on %d instances from %s, SRAM additions included" \
+    [expr {1e3 * $watts}] [dict size $powered] $::env(SIGNOFF_POWER)]
+} else {
+  foreach library [concat $::env(TT_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $library
+  }
+  read_sdc $::env(CHECK_SDC)
+
+  # Parasitics for the switching power
+  set routed 1
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+      set routed 0
+      break
+    }
+  }
+  set_propagated_clock [all_clocks]
+  if {$routed} {
+    # The extraction reaches the timer only through a SPEF
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    file mkdir $::env(CHECK_OUT)
+    set spef [file join $::env(CHECK_OUT) parasitics_[pid].spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    puts "ir_layers: estimate, the layout is not routed and wire loads come from placement"
+  }
+
+  dict for {name added} $sram_power {
+    set_pdnsim_inst_power -inst $name -power $added
+  }
+  puts "ir_layers: estimate, no sign-off power run, so cell power is vectorless at TT with the timer's default activity"
 }
 
 # Feed points of the sign-off configuration, each on an M9 strap of its net

@@ -162,6 +162,11 @@ fault-ir-layers:
 	$(call expect_fail,ir_layers,$(CHECK_ENV) CHECK_OUT=$(FAULTS)/ir TT_LIBS="$(TT_LIBS)" SIGNOFF_POWER=$(SIGNOFF_POWER) \
 	  SIGNOFF_CONFIG=$(SIGNOFF) IR_UPPER_LIMIT=$(call figure_less_one,$(FAULTS)/ir_layers_good.log,ir_upper_VDD,0.001) \
 	  $(CHECK_TCL) checks/ir_layers.tcl,^CHECK ir_upper_VDD [0-9.]+ [0-9.]+ FAIL$$)
+	SIGNOFF_POWER=$(SIGNOFF_POWER) FAULT_POWER=$(FAULTS)/tripled_power.tsv $(CHECK_TCL) checks/faults/tripled_power.tcl \
+	  > $(FAULTS)/tripled_power.log 2>&1
+	$(call expect_fail,ir_layers_power,$(CHECK_ENV) CHECK_OUT=$(FAULTS)/ir_power TT_LIBS="$(TT_LIBS)" \
+	  SIGNOFF_POWER=$(FAULTS)/tripled_power.tsv SIGNOFF_CONFIG=$(SIGNOFF) \
+	  $(CHECK_TCL) checks/ir_layers.tcl,^CHECK ir_total_VDD [0-9.]+ 2\.000 FAIL$$)
 
 fault-pair-timing:
 	@mkdir -p $(FAULTS)/pair_views $(FAULTS)/pair_no_views
