@@ -129,12 +129,12 @@ ci-flow:
 	signoff run $(SIGNOFF) --early $(OUT)/placed.odb -j 4 --out build/signoff-ci-early
 	$(MAKE) check-floorplan check-floorplan-fault
 
-# Sign-off: the macro to GDS, the complete sign-off run (recorded in runs/signoff.csv), then the
-# own checks and their seen-to-fail inputs. The verdict is the sign-off command's last line; the
+# Sign-off: the macro to GDS and its hand-off views, the complete sign-off run (recorded in
+# runs/signoff.csv), then the own checks and their seen-to-fail inputs. The verdict is the sign-off command's last line; the
 # own checks are reported beside it and never change it.
 SIGNOFF_OUT ?= build/signoff/smvd
 
-signoff: $(OUT)/final.gds runs/layout.png
+signoff: $(OUT)/final.gds runs/layout.png views
 	@status=0; signoff run $(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) --record > $(OUT)/logs/signoff.log 2>&1 || status=$$?; \
 	grep -E '^(FAIL|OPEN|ERROR)|^SIGNOFF' $(OUT)/logs/signoff.log; \
 	checks=0; $(MAKE) -k --no-print-directory checks checks-faults || checks=$$?; \
@@ -146,3 +146,4 @@ clean:
 	rm -rf $(OUT)
 include flow/backend.mk
 include flow/checks.mk
+include flow/views.mk

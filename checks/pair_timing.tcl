@@ -1,18 +1,19 @@
 # Setup and hold between two abutted copies on the block's Liberty views, one corner
+source flow/views_constraints.tcl
 set corner $::env(CHECK_CORNER)
 if {$corner ni {ss ff}} {
   error "unknown corner $corner"
 }
 set views $::env(PAIR_VIEWS)
-set work [file join $views pair_$corner]
+set work [file join $::env(PAIR_WORK) pair_$corner]
 file mkdir $work
 
-# Views of this corner
+# Hand-off views of this corner
 set late [file join $views smvd_$corner.lib]
 set early [file join $views smvd_${corner}_early.lib]
-set record [file join $views smvd_$corner.arrivals]
+set lef [file join $views smvd.lef]
 set missing {}
-foreach file [list $late $early $record] {
+foreach file [list $late $early $lef] {
   if {![file exists $file] || [file size $file] == 0} {
     lappend missing $file
   }
@@ -23,36 +24,8 @@ if {[llength $missing]} {
   exit 1
 }
 
-# Block arrivals at the same corner
-set means {}
-set arrivals {}
-set source [open $record]
-foreach line [split [read $source] "\n"] {
-  if {[regexp {^mean_latency (\S+) (\S+)$} $line -> clock time]} {
-    dict set means $clock $time
-  } elseif {[regexp {^arrival (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> port min_rise min_fall max_rise max_fall load]} {
-    dict set arrivals $port [list $min_rise $min_fall $max_rise $max_fall $load]
-  } elseif {$line ne ""} {
-    error "$record: unparsed line '$line'"
-  }
-}
-close $source
-
 # Ports of the view
-# Each bus bit is a pin of its own in the view; bits are gathered by bus name.
-set ports {}
-set source [open $late]
-set pin ""
-foreach line [split [read $source] "\n"] {
-  if {[regexp {^\s*pin\("([^"\[]+)(?:\[([0-9]+)\])?"\) \{} $line -> pin bit]} {
-    set highest [expr {[dict exists $ports $pin bits] ? [dict get $ports $pin bits] : -1}]
-    dict set ports $pin bits [expr {$bit eq "" ? -1 : max($bit, $highest)}]
-  } elseif {$pin ne "" && [regexp {^\s*direction : (\w+);} $line -> direction]} {
-    dict set ports $pin direction $direction
-    set pin ""
-  }
-}
-close $source
+set ports [liberty_ports $late]
 if {![dict exists $ports clk] || ![dict exists $ports east_clk]} {
   error "$late has no clk or east_clk pin"
 }
@@ -103,15 +76,78 @@ foreach instance {A B} {
 puts $sink "endmodule"
 close $sink
 
+# Abutment from the LEF
+# Each joined pair must face itself across the edge, A's east pin at the right edge and B's west
+# pin at the left on the same layer and track, so the two copies connect pin to pin and the link
+# nets carry no wire of their own.
+set width ""
+set shapes {}
+set stream [open $lef]
+set pin ""
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+  } elseif {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin]} {
+    set pin [string map {\\ {}} $pin]
+  } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && [string map {\\ {}} $name] eq $pin} {
+    set pin ""
+  } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+  } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+    dict lappend shapes $pin [list $layer $x1 $y1 $x2 $y2]
+  }
+}
+close $stream
+if {$width eq ""} {
+  puts "pair_timing: $lef has no SIZE"
+  puts "CHECK pair_abutment_$corner - 0 FAIL"
+  exit 1
+}
+proc edge_shape {shapes pin x} {
+  if {![dict exists $shapes $pin]} {
+    return ""
+  }
+  foreach shape [dict get $shapes $pin] {
+    lassign $shape layer x1 y1 x2 y2
+    if {abs($x1 - $x) < 1e-4 || abs($x2 - $x) < 1e-4} {
+      return [list $layer $y1 $y2]
+    }
+  }
+  return ""
+}
+set abutted 0
+set apart {}
+foreach name $links {
+  set bits [dict get $ports $name bits]
+  set members [expr {$bits < 0 ? [list $name] : {}}]
+  for {set bit 0} {$bit <= $bits} {incr bit} {
+    lappend members "$name\[$bit\]"
+  }
+  foreach member $members {
+    set west [edge_shape $shapes $member 0]
+    set east [edge_shape $shapes east_$member $width]
+    if {$west ne "" && $west eq $east} {
+      incr abutted
+    } else {
+      lappend apart "$member ([expr {$west eq "" ? "none" : $west}] against [expr {$east eq "" ? "none" : $east}])"
+    }
+  }
+}
+foreach entry [lrange $apart 0 9] {
+  puts "pair_timing: east and west pins apart at $entry"
+}
+puts "pair_timing: $abutted joined pins abut in $lef (width $width um)"
+set verdict [expr {[llength $apart] == 0 && $abutted > 0 ? "PASS" : "FAIL"}]
+puts "CHECK pair_abutment_$corner [llength $apart] 0 $verdict"
+set failures [expr {$verdict ne "PASS"}]
+
 # The late view serves the late paths and the early view the early ones
 read_liberty -max $late
 read_liberty -min $early
 read_verilog $netlist
 link_design smvd_pair
 
-# Budgets of the block's constraints
-# The SDC is evaluated with its port commands recorded and every other command ignored, so the
-# pair gets exactly the block's budgets whatever the form of their expressions.
+# Clocks, uncertainty, mode and forward bounds of the block's constraints
+# The SDC is evaluated with those commands recorded and every other command ignored, so the pair
+# gets exactly the block's values whatever the form of their expressions.
 set capture [interp create]
 $capture eval {
   set recorded {}
@@ -121,7 +157,7 @@ $capture eval {
   proc get_clocks {args} { return [lindex $args end] }
   proc all_inputs {} { return {ports *} }
   proc at_mean_arrival {clock} { return [list -clock $clock] }
-  foreach command {create_clock set_clock_uncertainty set_input_delay set_output_delay set_case_analysis} {
+  foreach command {create_clock set_clock_uncertainty set_case_analysis} {
     proc $command {args} "lappend ::recorded \[list $command \$args\]; return {}"
   }
 }
@@ -130,37 +166,8 @@ set source [open $::env(CHECK_SDC)]
 $capture eval [read $source]
 close $source
 set recorded [$capture eval {set recorded}]
+set bound [$capture eval [list set forward_delay_[expr {$corner eq "ss" ? "slow" : "fast"}]]]
 interp delete $capture
-
-# Port names of the top that a block pattern stands for, on copy A or B
-proc top_ports {patterns copy} {
-  global ports links
-  set found {}
-  foreach pattern [lindex $patterns 1] {
-    regsub -all {([][])} $pattern {\\\1} glob
-    dict for {name port} $ports {
-      set members [list $name]
-      if {[dict get $port bits] >= 0} {
-        set members {}
-        for {set bit 0} {$bit <= [dict get $port bits]} {incr bit} {
-          lappend members "$name\[$bit\]"
-        }
-      }
-      foreach member $members {
-        if {![string match $glob $member]} {
-          continue
-        }
-        set base [regsub {^east_} $name ""]
-        if {$copy eq "A" && ![string match east_* $name] && $name in $links} {
-          lappend found $member
-        } elseif {$copy eq "B" && [string match east_* $name] && $base in $links} {
-          lappend found $member
-        }
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
 
 # A recorded command as its options, its value and its last word (the ports or clocks)
 proc split_command {words} {
@@ -230,49 +237,35 @@ foreach entry $recorded {
   }
 }
 
-# Port budgets from each copy's mean clock arrival
-# A's mean arrival is its view's latency after the top's clock port. B counts from its own clk
-# pin, which the forward arc of A reaches, and the same latency after it.
-set budgets 0
-foreach entry $recorded {
-  lassign $entry command words
-  if {$command ni {set_input_delay set_output_delay}} {
-    continue
-  }
-  lassign [split_command $words] options value target
-  set clock [dict get $options -clock]
-  set side [expr {[dict exists $options -max] ? "-max" : "-min"}]
-  set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
-  set delay [expr {$value + $sign * [dict get $means $clock]}]
-  set west [top_ports $target A]
-  if {[llength $west]} {
-    puts $sink "$command -clock $clock $side [format %.3f $delay] \[get_ports {$west}\]"
-    incr budgets [llength $west]
-  }
-  set east [top_ports $target B]
-  if {[llength $east]} {
-    puts $sink "$command -clock $clock -reference_pin \[get_pins B/$clock\] $side [format %.3f $delay] \[get_ports {$east}\]"
-    incr budgets [llength $east]
-  }
-}
+# Launch of the resets and the strap
+# The block bounds each to one cycle from its pin. At the pair, the top's pin launches at the
+# rising edge of its clock, and the abutted copy's synchronizers capture a cycle later.
+puts $sink "set_input_delay 0 -clock clk \[get_ports {rst_n chain_pos}\]"
+puts $sink "set_input_delay 0 -clock cfg_clk \[get_ports cfg_rst_n\]"
+puts $sink "set_input_delay 0 -clock cfg_clk -add_delay \[get_ports chain_pos\]"
 close $sink
-if {$budgets == 0} {
-  error "no port budget of $::env(CHECK_SDC) applies to the pair"
-}
 read_sdc $sdc
 
 # Inter-copy paths
-# Each joined port ends its paths on the copy that reads it. Clocks, resets and the strap are left
-# out. The clocks are the forward arcs themselves, and the others have no hold check and a bound
-# of their own.
-set untimed {clk cfg_clk rst_n cfg_rst_n chain_pos}
+# Each joined port ends its paths on the copy that reads it. The clocks are the forward arcs
+# themselves and are judged by their delay below. Hold at the resets and the strap is reported
+# only, since the constraints cut it at these asynchronous and static pins.
+set unjudged {reset strap}
 set groups {}
 foreach name $links {
-  if {$name in $untimed} {
+  if {$name in {clk cfg_clk}} {
     continue
   }
   set inward [expr {[dict get $ports $name direction] eq "input"}]
-  set kind [expr {[string match cfg_* $name] ? ($inward ? "request" : "reply") : ($inward ? "forward" : "ready")}]
+  if {$name in {rst_n cfg_rst_n}} {
+    set kind reset
+  } elseif {$name eq "chain_pos"} {
+    set kind strap
+  } elseif {[string match cfg_* $name]} {
+    set kind [expr {$inward ? "request" : "reply"}]
+  } else {
+    set kind [expr {$inward ? "forward" : "ready"}]
+  }
   set pin [expr {$inward ? "B/$name" : "A/east_$name"}]
   dict lappend groups $kind {*}[get_pins $pin]
 }
@@ -304,7 +297,6 @@ proc read_ends {file} {
 }
 
 # Slack on each group, setup and hold
-set failures 0
 puts "pair_timing: $corner corner, views $late and $early"
 dict for {kind pins} $groups {
   foreach check {setup hold} {
@@ -331,73 +323,34 @@ dict for {kind pins} $groups {
       continue
     }
     lassign $worst pin slack
-    puts [format "pair_timing: %s %s at %s, worst %s %.1f ps, %d of %d endpoints negative (of %d pins)" \
-      $kind $check $corner $pin $slack $negative $rows [llength $pins]]
+    set judged [expr {$check eq "setup" || $kind ni $unjudged}]
+    puts [format "pair_timing: %s %s at %s, worst %s %.1f ps, %d of %d endpoints negative (of %d pins)%s" \
+      $kind $check $corner $pin $slack $negative $rows [llength $pins] [expr {$judged ? "" : ", not judged"}]]
+    if {!$judged} {
+      continue
+    }
     set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
     puts [format "CHECK %s %.1f 0 %s" $name $slack $verdict]
     incr failures [expr {$verdict ne "PASS"}]
   }
 }
 
-# Clock-to-output in the views
-# A's clock pin is the top's clock port, so an arrival at A's east pins is the view's arc from
-# clk. Each early arrival at the east data pins must include the block's own clock latency, and
-# the forward arcs must give B the block's forward delay; the loads differ from the block's own,
-# so a few ps of difference are expected.
-set latency [dict get $means clk]
-set earliest ""
-foreach name $links {
-  if {[regexp {^(win|org|dsc)_} $name] && [dict get $ports $name direction] eq "input"} {
-    foreach pin [get_pins A/east_$name] {
-      foreach edge {rise fall} {
-        set arrival [get_property $pin arrival_min_$edge]
-        if {[string is double -strict $arrival] && ($earliest eq "" || $arrival < [lindex $earliest 1])} {
-          set earliest [list [get_full_name $pin] $arrival]
-        }
-      }
-    }
-  }
-}
-if {$earliest eq ""} {
-  puts "CHECK pair_view_latency_$corner - [format %.1f $latency] FAIL"
-  incr failures
-} else {
-  lassign $earliest pin arrival
-  puts [format "pair_timing: earliest east data at %s %.1f ps after clk, block clock latency %.1f ps" $pin $arrival $latency]
-  set verdict [expr {$arrival > $latency ? "PASS" : "FAIL"}]
-  puts [format "CHECK pair_view_latency_%s %.1f %.1f %s" $corner $arrival $latency $verdict]
-  incr failures [expr {$verdict ne "PASS"}]
-}
-
-set tolerance 10.0
-foreach {clock port} {clk east_clk cfg_clk east_cfg_clk} {
-  lassign [dict get $arrivals $port] min_rise min_fall max_rise max_fall
+# Forward delay of the views
+# Copy B is clocked through copy A's forward arcs, so the pair runs on the views' own forward
+# delay. The east port budgets of the constraints assume at most the bound of this corner.
+foreach clock {clk cfg_clk} {
   set pin [get_pins B/$clock]
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $early] || ![string is double -strict $late]} {
-    puts "CHECK pair_forward_${clock}_$corner - $tolerance FAIL"
+    puts "pair_timing: no arrival of $clock at B/$clock"
+    puts "CHECK pair_forward_${clock}_$corner - $bound FAIL"
     incr failures
     continue
   }
-  set difference [expr {max(abs($early - $min_rise), abs($late - $max_rise))}]
-  puts [format "pair_timing: %s at B %.1f to %.1f ps, in the block %.1f to %.1f ps at %s" $clock $early $late $min_rise $max_rise $port]
-  set verdict [expr {$difference <= $tolerance ? "PASS" : "FAIL"}]
-  puts [format "CHECK pair_forward_%s_%s %.1f %.0f %s" $clock $corner $difference $tolerance $verdict]
+  puts [format "pair_timing: %s at B/%s %.1f ps early, %.1f ps late, from the forward arc of A's view" $clock $clock $early $late]
+  set verdict [expr {$late <= $bound ? "PASS" : "FAIL"}]
+  puts [format "CHECK pair_forward_%s_%s %.1f %s %s" $clock $corner $late $bound $verdict]
   incr failures [expr {$verdict ne "PASS"}]
-}
-
-# Top ports on the block's budgets, for the record only: the block's own sign-off judges them
-set outer {}
-foreach port [get_ports * -filter "direction == output"] {
-  lappend outer $port
-}
-foreach check {setup hold} {
-  set side [expr {$check eq "setup" ? "max" : "min"}]
-  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -to $outer] 0]
-  if {$path ne ""} {
-    puts [format "pair_timing: top outputs %s at %s, worst %s %.1f ps (not judged)" $check $corner \
-      [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-  }
 }
 exit [expr {$failures > 0}]

@@ -9,8 +9,7 @@ INTERFACE_DOC ?= doc/interface.rst
 CHECK_SDC     ?= constraints/func.sdc
 CHECK_OUT     ?= build/checks
 CHECK_THREADS ?= 2
-PAIR_SPEF     ?= $(OUT)/final.spef
-PAIR_VIEWS    ?= $(CHECK_OUT)/pair_views
+PAIR_VIEWS    ?= $(OUT)/views
 TT_LIBS        = $(call corner_libs,TT)
 
 CHECK_ENV = CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) CHECK_OUT=$(CHECK_OUT) CHECK_THREADS=$(CHECK_THREADS)
@@ -69,16 +68,15 @@ check-ir-layers:
 	$(call run_check,ir_layers,$(CHECK_ENV) CHECK_OUT=$(CHECK_OUT)/ir_layers TT_LIBS="$(TT_LIBS)" SIGNOFF_POWER=$(SIGNOFF_POWER) \
 	  SIGNOFF_CONFIG=$(SIGNOFF) $(CHECK_TCL) checks/ir_layers.tcl)
 
-# Two abutted copies on the block's timing views, one corner a session for the views and the pair.
+# Two abutted copies on the hand-off views of make views (flow/views.mk), one corner a session.
 # The pair runs in sta, since OpenROAD reads no netlist without a technology.
-PAIR_ENV = $(CHECK_ENV) PAIR_SPEF=$(PAIR_SPEF)
+PAIR_ENV = CHECK_SDC=$(CHECK_SDC) PAIR_WORK=$(CHECK_OUT)
 PAIR_STA = sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 check-pair-timing: check-pair-timing-ss check-pair-timing-ff
 
-check-pair-timing-ss check-pair-timing-ff: check-pair-timing-%:
-	$(call run_check,pair_timing_$*,$(PAIR_ENV) PAIR_VIEWS=$(PAIR_VIEWS) CHECK_CORNER=$* $(CHECK_TCL) checks/pair_views.tcl && \
-	  $(PAIR_ENV) PAIR_VIEWS=$(PAIR_VIEWS) CHECK_CORNER=$* $(PAIR_STA) checks/pair_timing.tcl)
+check-pair-timing-ss check-pair-timing-ff: check-pair-timing-%: $(PAIR_VIEWS)/smvd_%.lib $(PAIR_VIEWS)/smvd.lef
+	$(call run_check,pair_timing_$*,$(PAIR_ENV) PAIR_VIEWS=$(PAIR_VIEWS) CHECK_CORNER=$* $(PAIR_STA) checks/pair_timing.tcl)
 
 # Four-state check after reset, by the bench's own script; only its four-state run is judged here
 XCHECK_LOG = build/tb/icarus/smvd_xcheck_tb.log
@@ -168,10 +166,10 @@ fault-ir-layers:
 	  SIGNOFF_POWER=$(FAULTS)/tripled_power.tsv SIGNOFF_CONFIG=$(SIGNOFF) \
 	  $(CHECK_TCL) checks/ir_layers.tcl,^CHECK ir_total_VDD [0-9.]+ 2\.000 FAIL$$)
 
-fault-pair-timing:
+fault-pair-timing: $(PAIR_VIEWS)/smvd_ss.lib $(PAIR_VIEWS)/smvd.lef
 	@mkdir -p $(FAULTS)/pair_views $(FAULTS)/pair_no_views
-	$(PAIR_ENV) PAIR_VIEWS=$(FAULTS)/pair_views CHECK_CORNER=ss $(CHECK_TCL) checks/pair_views.tcl > $(FAULTS)/pair_views.log 2>&1
+	cp $(PAIR_VIEWS)/smvd_ss.lib $(PAIR_VIEWS)/smvd_ss_early.lib $(PAIR_VIEWS)/smvd.lef $(FAULTS)/pair_views/
 	PAIR_VIEWS=$(FAULTS)/pair_views PAIR_SHIFT=300 CHECK_CORNER=ss $(PAIR_STA) checks/faults/pair_early_east.tcl \
 	  > $(FAULTS)/pair_early_east.log 2>&1
-	$(call expect_fail,pair_timing,$(PAIR_ENV) PAIR_VIEWS=$(FAULTS)/pair_views CHECK_CORNER=ss $(PAIR_STA) checks/pair_timing.tcl,^CHECK pair_hold_forward_ss -[0-9.]+ 0 FAIL$$)
-	$(call expect_fail,pair_timing_no_views,$(PAIR_ENV) PAIR_VIEWS=$(FAULTS)/pair_no_views CHECK_CORNER=ff $(PAIR_STA) checks/pair_timing.tcl,^CHECK pair_views_ff - - FAIL$$)
+	$(call expect_fail,pair_timing,CHECK_SDC=$(CHECK_SDC) PAIR_WORK=$(FAULTS) PAIR_VIEWS=$(FAULTS)/pair_views CHECK_CORNER=ss $(PAIR_STA) checks/pair_timing.tcl,^CHECK pair_hold_forward_ss -[0-9.]+ 0 FAIL$$)
+	$(call expect_fail,pair_timing_no_views,CHECK_SDC=$(CHECK_SDC) PAIR_WORK=$(FAULTS) PAIR_VIEWS=$(FAULTS)/pair_no_views CHECK_CORNER=ff $(PAIR_STA) checks/pair_timing.tcl,^CHECK pair_views_ff - - FAIL$$)

@@ -1,10 +1,10 @@
-# Liberty view of the routed block at one corner, for timing an abutted pair
-set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 2}]
-set corner $::env(CHECK_CORNER)
-if {$corner ni {ss ff}} {
+# Liberty views of the routed block at one corner, late and early
+set_thread_count $::env(THREADS)
+set corner $::env(VIEW_CORNER)
+if {$corner ni {ss tt ff}} {
   error "unknown corner $corner"
 }
-set views $::env(PAIR_VIEWS)
+set views $::env(VIEWS)
 file mkdir $views
 
 # Known warnings of the kit's views, as in the flow
@@ -12,55 +12,21 @@ suppress_message STA 1111
 suppress_message STA 1212
 suppress_message STA 1140
 
-read_db $::env(CHECK_DB)
-set libraries [expr {$corner eq "ss" ? $::env(SS_LIBS) : $::env(FF_LIBS)}]
-foreach library [concat $libraries $::env(MACRO_LIBS)] {
+read_db $::env(VIEW_DB)
+foreach library [concat $::env(VIEW_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $library
 }
 
-# Constraints without the input driver and input delays
-# write_timing_model counts the driving cell into every arc from an input, the clock ports
-# included, which makes hold at the top read better than in flat timing. The view is written
-# from a copy of the SDC without set_driving_cell. The input delays are left out as well, since
-# the view replaces them, and the inputs are timed below from delays of their own, which OpenSTA
-# can't add where a delay with a reference pin is set.
-set source [open $::env(CHECK_SDC)]
-set trimmed [file join $views func_views_$corner.sdc]
-set sink [open $trimmed w]
-set dropped 0
-foreach line [split [read $source] "\n"] {
-  if {[regexp {^\s*(set_driving_cell|set_input_delay)\s} $line]} {
-    incr dropped
-    continue
-  }
-  puts $sink $line
-}
-close $source
-close $sink
-if {$dropped == 0} {
-  error "$::env(CHECK_SDC) has no set_driving_cell or set_input_delay to leave out"
-}
-
-# Extracted parasitics, then the SDC with this corner's forward bound
-# The port budgets take their reference register from the clock arrivals, so the SPEF is read
-# ahead of the SDC, and once more after it for the port loads that the SDC sets.
-set ::env(SIGNOFF_ROLE) [expr {$corner eq "ss" ? "slow" : "fast"}]
-set ::clock_tree_built 1
-read_spef $::env(PAIR_SPEF)
-read_sdc $trimmed
-set_propagated_clock [all_clocks]
-read_spef $::env(PAIR_SPEF)
-sta::worst_slack_cmd max
-
-# Clock arrivals inside the block, for the pair session to hold the view against
-set record [open [file join $views smvd_$corner.arrivals] w]
-foreach clock {clk cfg_clk} {
-  set mean [mean_clock_arrival $clock]
-  puts $record "mean_latency $clock $mean"
-  puts "pair_views: mean $clock arrival at the registers $corner [format %.1f $mean] ps"
-}
+# Constraints of the views, from a copy of the SDC
+source flow/views_constraints.tcl
+set sdc [file join $::env(OUT) views_constraints_$corner.sdc]
+write_view_constraints $::env(VIEW_SDC) $sdc
+read_view_constraints $corner $sdc $::env(VIEW_SPEF)
 
 # Early and late arrival at every output, from the clock ports
+set arrivals {}
+set constants {}
+set loads {}
 foreach port [get_ports * -filter "direction == output"] {
   set name [get_full_name $port]
   set pin [sta::find_pin $name]
@@ -70,14 +36,15 @@ foreach port [get_ports * -filter "direction == output"] {
       lappend times [get_property $pin arrival_${side}_$edge]
     }
   }
+  set load [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]]
+  dict set loads $name $load
   if {[llength [lsearch -all -not -regexp $times {^-?[0-9.]+(e[-+]?[0-9]+)?$}]] == 0} {
-    set load [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]]
     lappend times $load
-    puts $record "arrival $name $times"
     dict set arrivals $name $times
+  } elseif {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    dict set constants $name [sta::pin_sim_logic_value $pin]
   }
 }
-close $record
 
 # The forwarded clocks leave the view's clock-to-output arcs to the forwarded ports, so the top
 # sees the forward delay from clk and cfg_clk. Left in, each would time its port from itself.
@@ -88,53 +55,31 @@ set source [open $late]
 set written [split [read $source] "\n"]
 close $source
 
-# Setup and hold at each input from the block's own timing
-# The view's setup and hold constraints came out up to 50 ps away from the block's own paths (hold
-# at org_data[99] at FF 140 ps in the view, 153 ps in the block), so each is set from the block's
-# timing with a delay of 0 at its clock's rising edge and no uncertainty. The pin's hold slack is
-# then the constraint negated, and its setup slack the period less the constraint. Only inputs of
-# one clock are set so, and the resets and the strap keep the view's arcs, since exceptions of
-# their own bound them.
-set constrained {}
+# Delays of the combinational arcs, the feedthroughs and the scan outputs behind scan_en
+set pairs {}
 set pin ""
 foreach line $written {
   if {[regexp {^\s*pin\("(.+)"\) \{} $line -> pin]} {
   } elseif {[regexp {^\s*related_pin : "(\w+)";} $line -> related]} {
-  } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;} $line]} {
-    dict set constrained $pin $related 1
+  } elseif {[regexp {^\s*timing_type : combinational;} $line] && $related ni {clk cfg_clk}} {
+    dict set pairs $pin $related 1
   }
 }
+set delays [combinational_delays $pairs clk]
+
+# Setup and hold at each input from the block's own timing
+# The view's setup and hold constraints came out up to 50 ps away from the block's own paths (hold
+# at org_data[99] at FF 140 ps in the view, 153 ps in the block), so each is set from the block's
+# timing without clock uncertainty.
 set_clock_uncertainty 0 [all_clocks]
-set single {}
-dict for {name clocks} $constrained {
-  if {[dict size $clocks] == 1 && $name ni {rst_n cfg_rst_n chain_pos}} {
-    set clock [dict keys $clocks]
-    set_input_delay 0 -clock $clock [get_ports $name]
-    dict set single $name $clock
-  }
-}
-set margins {}
-dict for {name clock} $single {
-  set period [get_property [get_clocks $clock] period]
-  set pin [sta::find_pin $name]
-  foreach edge {rise fall} {
-    set setup [get_property $pin slack_max_$edge]
-    set hold [get_property $pin slack_min_$edge]
-    if {[string is double -strict $setup]} {
-      dict set margins $name $clock setup $edge [expr {$period - $setup}]
-    }
-    if {[string is double -strict $hold]} {
-      dict set margins $name $clock hold $edge [expr {-$hold}]
-    }
-  }
-}
+set margins [input_margins {clk cfg_clk}]
 
 # Late and early views
 # write_timing_model gives each clocked output one table, up to 5% below the block's own late
-# arrival at the port's load, and no early arrival at all, so hold across the pair would be timed
-# on the longest path. Each clocked table is therefore moved to meet the block's late arrival
-# at that load, and a copy to meet its early arrival, rise and fall apart; the pair reads the
-# copy for its early paths.
+# arrival at the port's load, and no early arrival at all, so hold at the top would be timed on
+# the longest path. Each clocked table is therefore moved to meet the block's late arrival at that
+# load, and a copy to meet its early arrival, rise and fall apart; the top reads the copy for its
+# early paths.
 proc table_at {index values load} {
   if {[llength $index] < 2} {
     return [lindex $values 0]
@@ -158,12 +103,25 @@ set moved {}
 set checked {}
 set shifted {}
 set calibrated {}
+set direction ""
 foreach line $written {
   set early_line $line
   if {[regexp {^\s*library \(smvd_\w+\)} $line]} {
     regsub {smvd_\w+} $line smvd_${corner}_early early_line
-  } elseif {[regexp {^\s*pin\("(.+)"\) \{} $line -> pin]} {
+  } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+  } elseif {$direction eq "output" && [regexp {^(\s*capacitance : )[0-9.]+;$} $line -> head]} {
+    # An output's own net inside the block is already in its tables, and a pin capacitance would
+    # add it to the top's load once more (3 ps at SS on 5 fF at east_org_data[155])
+    set line "${head}0.0000;"
+    set early_line $line
+  } elseif {[regexp {^(\s*)pin\("(.+)"\) \{} $line -> indent pin]} {
     set type ""
+    set direction ""
+    if {[dict exists $constants $pin]} {
+      # Outputs tied in the netlist are constants, not missing arcs
+      set line "$line\n$indent  function : \"[dict get $constants $pin]\";"
+      set early_line $line
+    }
   } elseif {[regexp {^\s*related_pin : "(\w+)";} $line -> related]} {
   } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
   } elseif {[regexp {^\s*(\w+)\(\w+\) \{} $line -> table]} {
@@ -179,6 +137,19 @@ foreach line $written {
     set line "$head[join [lmap number $values {format %.5f [expr {$number + $shift}]}] ,]$tail"
     set early_line $line
     dict set checked $pin,$related,$check [expr {max(abs($shift), [dict exists $checked $pin,$related,$check] ? [dict get $checked $pin,$related,$check] : 0)}]
+  } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail] &&
+            $type eq "combinational" && $table in {cell_rise cell_fall} && [dict exists $pairs $pin $related]} {
+    if {![dict exists $delays $pin $related max]} {
+      error "no path from $related to $pin for its combinational arc"
+    }
+    set edge [string range $table 5 end]
+    set values [split $numbers ,]
+    set value [table_at $index $values [dict get $loads $pin]]
+    set shift_late [expr {[dict get $delays $pin $related max $edge] - $value}]
+    set shift_early [expr {[dict get $delays $pin $related min $edge] - $value}]
+    set line "$head[join [lmap number $values {format %.5f [expr {$number + $shift_late}]}] ,]$tail"
+    set early_line "$head[join [lmap number $values {format %.5f [expr {$number + $shift_early}]}] ,]$tail"
+    dict set moved $pin,$related [expr {max(abs($shift_late), [dict exists $moved $pin,$related] ? [dict get $moved $pin,$related] : 0)}]
   } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail] &&
             $type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}} {
     if {![dict exists $arrivals $pin]} {
@@ -201,9 +172,10 @@ foreach line $written {
   lappend shifted $early_line
 }
 set largest [tcl::mathfunc::max {*}[dict values [dict remove $moved east_clk east_cfg_clk]]]
-puts "pair_views: [dict size $moved] clocked outputs set to the block's arrivals, late data tables moved by up to [format %.1f $largest] ps"
+puts "views: [dict size $moved] clocked outputs and combinational arcs set to the block's timing, late tables moved by up to [format %.1f $largest] ps"
 set largest [expr {[dict size $checked] ? [tcl::mathfunc::max {*}[dict values $checked]] : 0}]
-puts "pair_views: [dict size $checked] input checks set to the block's paths, moved by up to [format %.1f $largest] ps"
+puts "views: [dict size $checked] input checks set to the block's paths, moved by up to [format %.1f $largest] ps"
+puts "views: [dict size $constants] outputs tied to a constant ([join [lsort -dictionary [dict keys $constants]] { }])"
 
 # Forward arcs
 # Each forwarded port gets a rising_edge arc from its clock for the rise and a falling_edge arc
@@ -259,10 +231,35 @@ proc forward_arcs {lines ports} {
   return $result
 }
 
+# Supply pins
+# write_timing_model gives VDD and VSS as plain inputs without arcs. They become the supply pins
+# of the cell, at the corner's voltage.
+proc supply_pins {lines} {
+  set result {}
+  set index 0
+  while {$index < [llength $lines]} {
+    set line [lindex $lines $index]
+    incr index
+    if {[regexp {^(\s*)nom_voltage\s*:\s*([0-9.]+)\s*;} $line -> indent voltage]} {
+      lappend result $line "${indent}voltage_map (VDD, $voltage);" "${indent}voltage_map (VSS, 0.0);"
+    } elseif {[regexp {^(\s*)pin\("(VDD|VSS)"\) \{$} $line -> indent name]} {
+      while {[lindex $lines $index] ne "$indent\}"} {
+        incr index
+      }
+      incr index
+      lappend result "${indent}pg_pin(\"$name\") \{" "$indent  voltage_name : $name;" \
+        "$indent  pg_type : [expr {$name eq "VDD" ? "primary_power" : "primary_ground"}];" "$indent\}"
+    } else {
+      lappend result $line
+    }
+  }
+  return $result
+}
+
 set early [file join $views smvd_${corner}_early.lib]
 foreach {file lines} [list $late $calibrated $early $shifted] {
   set sink [open $file w]
-  puts -nonewline $sink [join [forward_arcs $lines {east_clk east_cfg_clk}] "\n"]
+  puts -nonewline $sink [join [supply_pins [forward_arcs $lines {east_clk east_cfg_clk}]] "\n"]
   close $sink
 }
-puts "pair_views: wrote $late and $early"
+puts "views: wrote $late and $early"
