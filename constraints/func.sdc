@@ -44,15 +44,12 @@ set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival cfg_clk]
 
 # Upper bounds of the forward delay from clk to east_clk (and cfg_clk to east_cfg_clk), by which
-# the abutted copy is clocked later than this one: 160 ps at SS and 125 ps at FF. The forward
-# chain crosses 230 um of die in five buffers of about 22 ps and their wire (about 147 ps at SS on
-# the clock-tree estimate); checks/forward_delay.tcl holds the layout to these bounds.
-# Sign-off times one corner a session and names its role; the flow, with both corners loaded,
-# takes the slow bound for the setup budgets and the fast one for the hold budgets, where each
-# binds. At SS the east outputs' data paths are about 1.7 times slower, so their hold at SS is
-# judged by sign-off with the slow bound.
-set forward_delay_slow 160
-set forward_delay_fast 125
+# the abutted copy is clocked later than this one: 120 ps at SS and 85 ps at FF. The forward chain
+# crosses 230 um in three buffers on wide wires, about 107 ps at SS and 72 ps at FF at global
+# route; each bound leaves about 13 ps over that, and checks/forward_delay.tcl holds the layout to
+# both.
+set forward_delay_slow 120
+set forward_delay_fast 85
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
   set forward_setup $forward_delay_fast
   set forward_hold $forward_delay_fast
@@ -88,8 +85,8 @@ set_output_delay {*}$core_clock -min 0 [get_ports {res_valid res_data[*]}]
 # East copies of the buses
 # The abutted copy is clocked up to the forward delay later, so our east outputs must hold until
 # the forward delay plus 30 ps after our mean clock. Its readies come from its west ready registers
-# and arrive by the forward delay plus ready_arrival, 560 ps at SS. The budget never drops below
-# the 550 ps that the port limits ask for.
+# and arrive by the forward delay plus ready_arrival, 520 ps at SS, so the 550 ps that the port
+# limits ask for is the budget.
 set east_data [get_ports {east_win_valid east_win_inst east_win_bank[*] east_win_addr[*] east_win_data[*]
   east_org_valid east_org_inst east_org_addr[*] east_org_data[*]
   east_dsc_valid east_dsc_inst east_dsc_last east_dsc_data[*]}]

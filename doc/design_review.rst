@@ -24,8 +24,8 @@ First review
      - serious
      - Clocks, resets, ``chain_pos`` and the register port are forwarded to east pins on the track
        and layer of their west pins.
-     - floorplan check (``make check-floorplan``); pair bench (``tb/run_icarus.sh``); pair timing on
-       the views is not run yet
+     - floorplan check (``make check-floorplan``); pin edge check; pair bench (``tb/run_icarus.sh``);
+       pair timing on the hand-off views (``make check-pair-timing``, run fourth-pass)
    * - R2
      - A copy-select register crossing on a toggle loses its value after a reset of either side and
        opens the ports before it arrives.
@@ -78,12 +78,14 @@ First review
      - East data outputs must hold until the forward delay plus 30 ps after the mean clock at FF;
        the west readies are held to 400 ps, so the east ready inputs get 400 ps plus the forward
        delay (at least 550 ps), and the register inputs 2400 ps plus the forward delay.
-     - ``constraints/func.sdc``; each copy's sign-off at FF; pair timing on the views at SS and FF
+     - ``constraints/func.sdc``; each copy's sign-off at SS and FF; pair timing on the hand-off views
+       at SS and FF (run fourth-pass); see C1 for the bounds now in use
    * - R10
      - The drop budget spent the whole 3% inside the macro.
      - minor
      - Designed to 2% by layer group, the 3% limit stands.
-     - ``ir`` at sign-off (not run yet)
+     - ``ir`` at sign-off (3% per rail) and the drop check by layer group (``checks/ir_layers.tcl``),
+       both on run fourth-pass
    * - R11
      - The region table gave a bank less than its width and the east strip less than 14 um.
      - minor
@@ -183,3 +185,29 @@ way.
      - minor
      - The interface gives the exact cycle.
      - bench, east order check
+
+During closure
+--------------
+
+Changes to the pair's timing budgets that a routed run called for are listed in the same way,
+with the run that showed the failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - On run third-pass the forward chain took 158.6 ps at SS and 112.1 ps at FF through five
+       repeaters, so every east output had to hold 155 ps at FF. The 1,590 delay cells that this
+       needed crowded the east edge, 18 outputs missed setup at SS and 140 missed hold at FF.
+     - serious
+     - The forward chain has three stages on wide wires, and the constraints bound the forward
+       delay by 120 ps at SS and 85 ps at FF. The east outputs hold until 115 ps at FF, and the east
+       ready inputs get 550 ps.
+     - forward delay check at SS and FF with its fault input (``make check-forward-delay``); each
+       copy's sign-off; pair timing on the hand-off views (run fourth-pass)

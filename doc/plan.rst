@@ -263,18 +263,26 @@ Clocks, resets and crossings
 starts. Insertion delay is at most 350 ps and skew at most 80 ps to every register and SRAM clock
 pin at SS and FF, so that abutted copies time against each other.
 
-The trunk is a repeater beside the pin and the tree's root buffer at the centre. The RTL's 59 clock
+The trunk is a repeater beside the pin that drives the tree's first buffers at the centre over a
+wire of twice the width and spacing. The RTL's 59 clock
 gates each drive up to 160 flip-flops across the die; the clock-tree stage copies each gate so that
 every copy drives at most 16 neighbouring flip-flops, with the gate's own clock, enable and test
 enable, and hangs the copies one level above the leaf buffers, so that gated and free flip-flops
 are the same number of stages from the root. The SRAM clock pins hang on the register tree, each
-behind a buffer of its own. Groups of flip-flops that arrive early are delayed to the 90th
-percentile of the group means.
+behind a buffer of its own. A branch buffer whose farthest load is more than 90 um away is moved
+halfway towards its loads, with its driver, because one such branch carried every late register
+of the third routed run. Groups of flip-flops that arrive early are delayed to the 90th percentile
+of the group means.
 
-``clk`` and ``cfg_clk`` reach ``east_clk`` and ``east_cfg_clk`` through chains of their own
-repeaters, about 60 um apart along the pin's height, kept off the tree. The chain crosses 230 um, so
-the forward delay d is about 150 ps at SS; the constraints bound it by 160 ps at SS and 125 ps at
-FF, and ``checks/forward_delay.tcl`` holds the layout to both bounds.
+``clk`` and ``cfg_clk`` reach ``east_clk`` and ``east_cfg_clk`` through chains of their own, kept
+off the tree. The forward delay d sets the hold that every east output must give the abutted copy,
+so the chain is built for the least delay: a repeater beside the west pin, one in the channel at
+the middle of the die (120.5 um) and the port buffer beside the east pin, all BUFx16f in SLVT, on
+wires of twice the width and spacing. Five repeaters on plain wires gave 158.6 ps at SS and
+112.1 ps at FF on the third routed run. The three-stage chain read 107.4 ps at SS and 71.5 ps at
+FF at global route. The constraints bound d by 120 ps at SS and 85 ps at FF, which leaves about
+13 ps (12% to 18%) for the difference between that estimate and extraction, and
+``checks/forward_delay.tcl`` holds the extracted layout to both bounds.
 
 Each reset is synchronized for assertion and release by two flip-flops (``smvd_reset_sync``) and
 then delayed one more cycle for the internal logic, so the port outputs clear one edge ahead of the
@@ -317,19 +325,19 @@ have 450 ps of input delay. East data outputs have 550 ps of output delay and th
 The west readies come straight from registers and are held to 400 ps after the mean clock, tighter
 than their 450 ps budget. The register port has 40% of 4 ns at the west edge and 60% at the east
 edge. The second copy is clocked later than the first by the forward delay d (clock pin to
-``east_clk``, at most 160 ps at SS and 125 ps at FF). Its west readies therefore reach the first
-copy's east ready inputs by 400 ps plus d, which is 560 ps at SS, and those inputs get that or the
-550 ps of their port limit, whichever is larger. The register inputs get 2400 ps plus d, and the
+``east_clk``, at most 120 ps at SS and 85 ps at FF). Its west readies therefore reach the first
+copy's east ready inputs by 400 ps plus d, which is 520 ps at SS, and those inputs get that or the
+550 ps of their port limit, whichever is larger, so 550 ps. The register inputs get 2400 ps plus d, and the
 east data outputs must hold until d plus 30 ps after the mean clock. Sign-off times one corner a
 session and takes that corner's bound; the flow, with both corners loaded, takes the SS bound for
 setup and the FF bound for hold.
 
 The east buffers are clocked with the rest of the tree. An east ready reaches the level, the
 pointers, the east valid, the registered transfer, the descriptor head counts and the head clock
-gates. The gates need about 60 ps of setup at SS, which fits in the 410 ps that the ready budget
-leaves. The head registers drive the east outputs with no logic behind them, so the hold delay of
-about 110 ps at FF that the outputs need fits in front of the pins, within their 420 ps of setup
-at SS. The whole path may then be at most 2.3 times slower at SS than at FF, so the delay must
+gates. The gates need about 60 ps of setup at SS, which fits in the 420 ps that the ready budget
+leaves. The head registers drive the east outputs with no logic behind them. The outputs must hold
+until d plus 30 ps, 115 ps at FF, so about 70 ps of hold delay fits in front of the pins, within
+their 420 ps of setup at SS. The whole path may then be at most 2.3 times slower at SS than at FF, so the delay must
 come from cells whose delay grows little at SS. HB2xp67 is 1.84 times slower in SLVT, 2.2 times in
 RVT, and HB4xp67 in RVT 2.5 times. The clock tree repair stage therefore puts a chain of SLVT
 HB2xp67 in front of each east output's port buffer, beside it, and makes the port buffer SLVT as

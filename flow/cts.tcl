@@ -101,8 +101,20 @@ proc forward_chain {port} {
     set feedthrough [sta::sta_to_db_inst $inserted]
   }
   puts "forward chain of $port: repeaters at [lmap x $spots {format %.1f $x}] um, port buffer at [format %.1f [expr {double($east_x) / $::dbu}]] um"
+
+  # Wide wires
+  set inst $feedthrough
+  while {$inst ne $port_buffer} {
+    set driven [[$inst findITerm Y] getNet]
+    assign_ndr -ndr forward_wide -net [$driven getName]
+    set inst [[lindex [lmap iterm [$driven getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+  }
+  assign_ndr -ndr forward_wide -net [[[$port_buffer findITerm Y] getNet] getName]
   return [$feedthrough findITerm A]
 }
+# The chain's nets, and the clk trunk below, are drawn at twice the width and spacing, which halves
+# their resistance, the larger share of their delay over 115 to 230 um.
+create_ndr -name forward_wide -spacing *2 -width *2
 set forward_inputs [list [forward_chain clk] [forward_chain cfg_clk]]
 
 # The tree builder would take the chain's first buffer for a sink, so that input is off the clock
@@ -262,6 +274,18 @@ clock_tree_synthesis -clk_nets [lmap net $roots {$net getName}] -root_buf $tree_
   -dont_use_dummy_load -repair_clock_nets {*}[expr {$::env(CTS_BALANCE) eq "levels" ? "-balance_levels" : ""}]
 set_propagated_clock [all_clocks]
 
+# Trunk root off clk
+# The tree builder puts its own first buffers beside the trunk's end, so the root buffer there only
+# adds a stage. The pin's repeater drives them directly over the trunk.
+set root_buffer [driver_of [lindex $roots 0]]
+set trunk_net [[$root_buffer findITerm A] getNet]
+set repeater [driver_of $trunk_net]
+odb::dbInst_destroy $root_buffer
+[$repeater findITerm Y] disconnect
+[$repeater findITerm Y] connect [lindex $roots 0]
+odb::dbNet_destroy $trunk_net
+assign_ndr -ndr forward_wide -net [[lindex $roots 0] getName]
+
 # Register tree nets of a clock, with the leaves that drive flip-flops
 proc tree_nets {root} {
   set nets [list $root]
@@ -373,6 +397,78 @@ proc centre_buffers {root distance} {
 }
 foreach root $roots {
   centre_buffers $root $::env(CTS_CENTRE_DISTANCE)
+}
+
+# Long branches
+# Once the fourth level stands at its leaves, a third-level buffer can be left driving them across
+# half the die: on the third routed run one drove 159 um of wire from the north of the die to the
+# south-west registers, 50 ps of wire and 162 ps of slew at SS. A branch buffer whose farthest
+# load is more than reach um away moves to the middle between its driver and its loads, and its
+# driver then does the same, except in the top two levels. A point on an SRAM or its halo is moved
+# toward the loads.
+proc load_middle {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+proc move_between {inst net} {
+  lassign [[driver_of [[$inst findITerm A] getNet]] getLocation] from_x from_y
+  lassign [load_middle $net] to_x to_y
+  foreach fraction {0.5 0.6 0.7 0.8 0.9 0.4 0.3 0.2} {
+    set x [expr {round($from_x + $fraction * ($to_x - $from_x))}]
+    set y [expr {round($from_y + $fraction * ($to_y - $from_y))}]
+    if {![on_macro $x $y]} {
+      break
+    }
+  }
+  $inst setLocation $x $y
+}
+
+proc shorten_branches {root reach} {
+  set depth([$root getName]) 0
+  set moved 0
+  foreach net [lindex [tree_nets $root] 0] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set depth([[[$inst findITerm Y] getNet] getName]) [expr {$depth([$net getName]) + 1}]
+      }
+    }
+    if {$net eq $root || [input_buffers $net] == 0} {
+      continue
+    }
+    set driver [driver_of $net]
+    lassign [$driver getLocation] driver_x driver_y
+    set farthest 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+      }
+    }
+    if {$farthest <= $reach * $::dbu} {
+      continue
+    }
+    move_between $driver $net
+    set input [[$driver findITerm A] getNet]
+    if {$depth([$input getName]) >= 2} {
+      move_between [driver_of $input] $input
+    }
+    incr moved
+  }
+  puts "$moved long branches below [$root getName] shortened"
+}
+foreach root $roots {
+  shorten_branches $root $::env(CTS_BRANCH_REACH)
 }
 
 # Slow and wide leaves

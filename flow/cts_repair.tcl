@@ -114,7 +114,7 @@ keep_east_hold 1
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -skip_gate_cloning
 keep_east_hold 0
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS)
 
 detailed_placement
 optimize_mirroring

@@ -17,6 +17,25 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+# Strap feedthrough
+# Synthesis shares the inverter of east_chain_pos with the logic that reads the inverted strap, so
+# the port path picked up that logic's load and missed its 300 ps bound. The logic gets an inverter
+# of its own, and the port path is then a plain feedthrough like the resets.
+set strap_net [[$block findBTerm east_chain_pos] getNet]
+set strap_inverter [lindex [lmap iterm [$strap_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+set strap_loads [lmap iterm [$strap_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $strap_loads]} {
+  set inner_net [odb::dbNet_create $block chain_pos_inner]
+  set inner_inverter [odb::dbInst_create $block [$strap_inverter getMaster] chain_pos_inner_inv]
+  [$inner_inverter findITerm A] connect [[$strap_inverter findITerm A] getNet]
+  [$inner_inverter findITerm Y] connect $inner_net
+  foreach iterm $strap_loads {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  puts "strap feedthrough: [llength $strap_loads] loads moved to chain_pos_inner_inv"
+}
+
 # Outline
 # The die is frozen with the RTL, so it comes from the settings rather than from the synthesized
 # area (the plan derives it). The starting utilization is reported against the target below.
