@@ -77,14 +77,14 @@ FILL_CELLS           ?= $(foreach t,$(VT_TAGS),FILLER_ASAP7_75t_$(t) FILLERxp5_A
 # Final views
 KLAYOUT_TECH         ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS             ?= $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
-FINAL_SOURCE         ?= filled
+FINAL_SOURCE         ?= eco
 
 export CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_BUFFERS CTS_GATE_CELL CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CTS_BUFFER_DISTANCE CTS_LEAF_SLEW_PS CTS_LEAF_SINKS CTS_DELAY_BUFFER CTS_DELAY_STEP_PS
 export CTS_BALANCE_ROUNDS CTS_BALANCE CTS_FORWARD_SPACING CTS_TRUNK_SPACING CTS_GATE_SINKS CTS_GATE_SPAN CTS_LEAF_SPAN CTS_CENTRE_DISTANCE CTS_BRANCH_REACH CTS_LIFT_MAX_LOADS CTS_BALANCE_PERCENTILE CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_SETUP_MARGIN_PS ROUTE_ADJUSTMENTS FILL_CELLS FINAL_SOURCE HOLD_CELLS
 export SLEW_MARGIN_PCT CAP_MARGIN_PCT EAST_HOLD_CELL EAST_HOLD_CELLS SCAN_SPLIT_CELL
 
-.PHONY: cts cts_repair global_route detail_route fill final eco
+.PHONY: cts cts_repair global_route detail_route fill final eco eco_route
 
 cts: $(OUT)/cts.odb
 cts_repair: $(OUT)/cts_repaired.odb
@@ -93,6 +93,7 @@ detail_route: $(OUT)/routed.odb
 fill: $(OUT)/filled.odb
 final: $(OUT)/final.gds runs/layout.png
 eco: $(OUT)/eco.odb
+eco_route: $(OUT)/eco_route.odb
 
 BACKEND_SCRIPTS = flow/load.tcl flow/report.tcl $(FLOW_SDC)
 # The stages after the tree also read the flow's own constraints of that step
@@ -106,7 +107,7 @@ GLOBAL_ROUTE_VARS = $(COMMON_VARS) CTS_WIRE_LAYER ROUTE_ADJUSTMENTS CTS_SETUP_MA
 DETAIL_ROUTE_VARS = $(COMMON_VARS) THREADS
 FILL_VARS = $(COMMON_VARS) FILL_CELLS
 FINAL_VARS = $(COMMON_VARS) FINAL_SOURCE KLAYOUT_TECH CELL_GDS
-ECO_VARS = $(COMMON_VARS) CTS_WIRE_LAYER HOLD_MARGIN_PS HOLD_CELLS FILL_CELLS THREADS
+ECO_VARS = $(COMMON_VARS) CTS_WIRE_LAYER CTS_SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_SETUP_MARGIN_PS HOLD_CELLS FILL_CELLS THREADS
 
 $(OUT)/stamps/cts: $(OUT)/placed.odb FORCE
 	$(call stamp,$< flow/cts.tcl $(BACKEND_SCRIPTS),$(CTS_VARS))
@@ -138,13 +139,24 @@ $(OUT)/stamps/fill: $(OUT)/routed.odb FORCE
 $(OUT)/filled.odb: $(OUT)/stamps/fill
 	$(call openroad,fill,flow/fill.tcl)
 
-# The ECO starts from the routed and filled database only when asked for; make final
-# FINAL_SOURCE=eco then writes the views from its result.
-$(OUT)/stamps/eco: $(OUT)/filled.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(REPAIR_SCRIPTS),$(ECO_VARS))
+# ECO
+# The timing ECO swaps threshold voltages on the routed and filled database and needs no routing,
+# and the final views are written from its result. A filled database without a fill stamp is
+# another run's, linked in for a trial, and is taken as it is rather than rebuilt.
+$(OUT)/stamps/eco: $(if $(wildcard $(OUT)/stamps/fill)$(if $(wildcard $(OUT)/filled.odb),,missing),$(OUT)/filled.odb) FORCE
+	$(call stamp,$(OUT)/filled.odb flow/eco.tcl $(REPAIR_SCRIPTS),$(ECO_VARS))
 
 $(OUT)/eco.odb: $(OUT)/stamps/eco
 	$(call openroad,eco,flow/eco.tcl)
+
+# The ECO with new cells, an incremental global route and a detailed route of the changed nets. It
+# is not in the chain: its detailed route reached 18 GB at four threads and was stopped
+# (runs/eco-trial.rst).
+$(OUT)/stamps/eco_route: $(if $(wildcard $(OUT)/stamps/fill)$(if $(wildcard $(OUT)/filled.odb),,missing),$(OUT)/filled.odb) FORCE
+	$(call stamp,$(OUT)/filled.odb flow/eco_route.tcl $(REPAIR_SCRIPTS),$(ECO_VARS))
+
+$(OUT)/eco_route.odb: $(OUT)/stamps/eco_route
+	$(call openroad,eco_route,flow/eco_route.tcl)
 
 $(OUT)/stamps/final: $(OUT)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$< flow/final.tcl $(REPAIR_SCRIPTS),$(FINAL_VARS))

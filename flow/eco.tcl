@@ -1,4 +1,7 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database by threshold voltage alone
+# The kit's LVT, RVT and SLVT versions of a cell share their outline and pins, so a swap moves no
+# wire and needs no routing. A detailed route of a few changed nets still took the router's full
+# memory (runs/eco-trial.rst), so this stage changes cells only within their footprint.
 source flow/load.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
@@ -10,155 +13,121 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/eco_before.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/eco_before.spef
-}
-read_constraints_again {foreach corner {ss ff} {read_spef -corner $corner $out/eco_before.spef}}
+set parasitics {foreach corner {ss ff} {read_spef -corner $corner $out/eco_before.spef}}
+eval $parasitics
+read_constraints_again $parasitics
 
 # The fanout count of report_figures crashes unless report_check_types has run first
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_figures $out/eco_before.rpt
+report_checks -corner ss -path_delay max -group_path_count 5 -format end
+report_checks -corner ff -path_delay min -group_path_count 5 -format end
 
-# Cells and connections before the repair, to find what it adds, resizes, moves or reconnects
-set before {}
+set masters {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      set names {}
-      foreach iterm [$net getITerms] {
-        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      }
-      dict set pins [$net getName] [lsort $names]
-    }
-  }
-  return $pins
-}
-set pins_before [net_pins $block]
 
-remove_fillers
+# The global router follows every swap through its database callback, which stops OpenROAD
+# (signal 11 in addDirtyNet) unless its incremental mode is open
 global_route -start_incremental
+
+# Setup: faster versions of the cells on failing paths
 unset_dont_use $::env(SLVT_CELLS)
-unset_dont_use $::env(HOLD_CELLS)
 keep_east_hold 1
-repair_design
-repair_timing -setup -skip_gate_cloning
+repair_timing -setup -sequence vt_swap -setup_margin $::env(CTS_SETUP_MARGIN_PS) -skip_gate_cloning
 keep_east_hold 0
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
-# Only new and resized cells move: the others are locked while the placer legalizes
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of every net whose pins changed or moved are routed again. A removed buffer leaves its
-# loads unchanged on the net ahead of it, so nets are compared by their pins as well.
-set touched {}
-dict for {name pins} [net_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name [$block findNet $name]
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# Hold: slower versions of data path cells where setup leaves room
+# repair_timing adds cells for hold, so each failing path is walked here instead. A cell goes one
+# step slower (SLVT to RVT, RVT to LVT) when that helps the path's hold and leaves the cell's own
+# setup slack above the margin; otherwise it is put back.
+proc slower {master} {
+  foreach {from to} {_SL _R _R _L} {
+    if {[string match *$from $master]} {
+      set name [string range $master 0 end-[string length $from]]$to
+      return [[ord::get_db] findMaster $name]
     }
   }
+  return NULL
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+proc worst_setup {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set hold_margin $::env(HOLD_MARGIN_PS)
+set setup_margin $::env(HOLD_SETUP_MARGIN_PS)
+set swapped 0
+set unfixed {}
+foreach end [sta::find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max [expr {$hold_margin * 1e-12}]] {
+  set end_pin [[$end vertex] pin]
+  set end_inst [$end_pin instance]
+  foreach pin [lreverse [[$end path] pins]] {
+    if {[get_property $end_pin slack_min] >= $hold_margin} {
+      break
+    }
+    # The walk ends at the launching register's clock pin or at the input port
+    if {[$pin is_top_level_port] || [string match CLK [get_property $pin lib_pin_name]]} {
+      break
+    }
+    set inst [$pin instance]
+    if {[sta::pin_direction $pin] ne "output" || $inst eq $end_inst} {
+      continue
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [$db_inst getMaster]
+    set candidate [slower [$master getName]]
+    if {$candidate eq "NULL" || [string match east_hold* [$db_inst getName]]} {
+      continue
+    }
+    set before [get_property $end_pin slack_min]
+    $db_inst swapMaster $candidate
+    if {[get_property $end_pin slack_min] > $before && [worst_setup $inst] >= $setup_margin} {
+      incr swapped
+    } else {
+      $db_inst swapMaster $master
+    }
+  }
+  if {[get_property $end_pin slack_min] < 0} {
+    lappend unfixed [get_full_name $end_pin]
   }
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: $swapped cells made slower for hold, [llength $unfixed] hold endpoints left negative"
+
 global_route -end_incremental
 
-# Detailed route
-# The router can stop on a pin without an access point (DRT-1231), on a net that the repair left
-# alone. The wires of the nets it names are then destroyed as well, and it runs again.
-proc nets_named {text} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach word [regsub -all {[(),:]} $text " "] {
-    set word [string trimright $word .]
-    set net [$block findNet $word]
-    set slash [string last / $word]
-    if {$net eq "NULL" && $slash > 0} {
-      set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
-      if {$inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-    }
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-  return $nets
-}
-
-for {set round 1} {1} {incr round} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/eco_drc.rpt -verbose 1} message]
-  set messages [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set stuck {}
-  foreach line [split $messages\n$message "\n"] {
-    if {[string match *DRT-1231* $line]} {
-      set stuck [dict merge $stuck [nets_named $line]]
-    }
-  }
-  if {$round == 3 || [dict size $stuck] == 0} {
-    error $message
-  }
-  puts "eco: router stopped on [dict keys $stuck], routed again"
-  dict for {name net} $stuck {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+# What changed
+set changed 0
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    incr changed
   }
 }
-set violations [detailed_route_num_drvs]
-puts "router_violations $violations"
+if {[llength [$block getInsts]] != [dict size $masters]} {
+  error "the ECO added or removed cells"
+}
+puts "eco: $changed cells changed threshold voltage"
 
+# Fillers match their neighbours' implant again
+remove_fillers
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_supplies
 write_db $out/eco.odb
 
-# Figures after the ECO, on fresh parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/eco.spef
-}
-read_constraints_again {foreach corner {ss ff} {read_spef -corner $corner $out/eco.spef}}
+# Figures after the ECO
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_figures $out/eco.rpt
+report_checks -corner ss -path_delay max -group_path_count 5 -format end
+report_checks -corner ff -path_delay min -group_path_count 5 -format end
