@@ -279,10 +279,11 @@ off the tree. The forward delay d sets the hold that every east output must give
 so the chain is built for the least delay: a repeater beside the west pin, one in the channel at
 the middle of the die (120.5 um) and the port buffer beside the east pin, all BUFx16f in SLVT, on
 wires of twice the width and spacing. Five repeaters on plain wires gave 158.6 ps at SS and
-112.1 ps at FF on the third routed run. The three-stage chain read 107.4 ps at SS and 71.5 ps at
-FF at global route. The constraints bound d by 120 ps at SS and 85 ps at FF, which leaves about
-13 ps (12% to 18%) for the difference between that estimate and extraction, and
-``checks/forward_delay.tcl`` holds the extracted layout to both bounds.
+112.1 ps at FF on the third routed run. The three-stage chain read 106.7 ps at SS and 70.9 ps at
+FF at global route on the fourth routed run. The constraints bound d by 120 ps at SS and 85 ps at
+FF, which leaves about 13 ps (12% to 18%) for the difference between that estimate and
+extraction, and ``checks/forward_delay.tcl`` holds the extracted layout to both bounds. That run's
+detailed route did not finish, so the margin has not been measured against extraction yet.
 
 Each reset is synchronized for assertion and release by two flip-flops (``smvd_reset_sync``) and
 then delayed one more cycle for the internal logic, so the port outputs clear one edge ahead of the

@@ -119,6 +119,34 @@ it that the 25 ps of setup that hold repair must leave stopped it there. In atte
 again. It also counted the removed fillers as removed cells, which is fixed since. Legalization
 moved cells by 128.4 um in total and 5.1 um at most.
 
+Threshold voltage ECO
+---------------------
+
+Since the router could not be held to a few nets, the ECO in the chain (``flow/eco.tcl``,
+``make eco``) now changes cells only within their footprint. The kit's LVT, RVT and SLVT versions
+of a cell share outline and pins, so a swap moves no wire. Setup takes faster versions on the
+failing paths (``repair_timing -sequence vt_swap``), hold takes slower versions on the data path
+where 25 ps of setup remain, and the fillers are placed again to match their neighbours. The
+global router's incremental mode must be open around the swaps: without it, the first swap stopped
+OpenROAD in the router's database callback::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+
+On the third-pass database with the 120 and 85 ps bounds, at four threads, it ran in about eight
+minutes::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -35.574 |    -1025.3 |     -243.8 |     32 | east_org_data[118]
+    final |       0 |      33 |        0 |      0 |     0 |    +0.0% |    5.188 |     -775.3 |        0.0 |      0 | east_org_data[30]
+    eco: 0 cells made slower for hold, 2 hold endpoints left negative
+    eco: 33 cells changed threshold voltage
+
+Setup at SS went from -35.6 ps (TNS -243.8 ps) to met, with no cell added and no wire moved. The
+two hold misses at FF stay (-1.7 ps at ``dsc_ready`` and -1.6 ps at a write queue entry): every
+slower version on those paths would take setup below the 25 ps margin. The result was not taken
+through sign-off.
+
 Open
 ----
 

@@ -131,3 +131,36 @@ figures are the ``signoff`` command's, worst over its corners.
      - 66,315
      - 9,534 cells (sign-off)
      - ``third-pass.rst``
+   * - ir-layers
+     - 8d78357
+     - own drop check on the database of third-pass
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - 66,315
+     - not rerun
+     - ``ir-layers.rst``
+   * - eco-trial
+     - c33955b (``flow/eco_route.tcl``, ``flow/eco.tcl``)
+     - ECOs on the database of third-pass; with new cells, the detailed route stopped at 18 GB; by threshold voltage, routed as it was
+     - +5.2 (both ECOs, flow figures)
+     - 0.0 (repair's own view)
+     - met with 8 ps margin (repair's own view)
+     - not reported
+     - not reached
+     - 66,536 (221 added)
+     - not run
+     - ``eco-trial.rst``
+   * - fourth-pass
+     - 4e8bc98 (RTL), 364b9fb (flow)
+     - global route; detailed route stopped at 42 violations
+     - -26.0 (flow, global route)
+     - -528.4 (flow)
+     - -0.3 at FF (flow)
+     - none
+     - 42 after nine router iterations, not converged
+     - 65,271
+     - not run
+     - ``fourth-pass.rst``
