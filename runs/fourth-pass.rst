@@ -70,7 +70,7 @@ flow's constraints.
      - 65,271
      -
      -
-     - 42 violations after nine iterations, not converging; stopped
+     - 42 violations after ten iterations, not converging; stopped
 
 At global route the east outputs meet setup and hold, the clock tree is 316.0 ps at the latest
 and 36.5 ps of skew at SS (388.6 and 67.3 ps on the third run at the same stage), and the forward
@@ -91,13 +91,22 @@ Detailed route
 --------------
 
 The router went from 15,692 violations after its first iteration to 2,063, 1,281, 108 and 52, and
-then stayed at 42 through the seventh, eighth and ninth iterations, at about eleven minutes and
-22 GB each. The third run, on the same netlist, reached 0 in its seventh iteration. The log holds
-no marker before the router ends, and it was stopped before it ended, so where the 42 lie is not
-known. The new element that the router meets is the forward and trunk nets at twice the width and
-spacing on every layer, M2 and M3 included, where they reach the pins of their BUFx16f cells. We
-take that to be the likely cause: the next run keeps the wide rule on M4 to M7, where the long
-wires run, and routes the pin ends at default width.
+then stayed at 42 from the seventh to the eleventh iteration, at about eleven minutes and 22 GB
+each, and skipped the twelfth to the fourteenth. The third run, on the same netlist, reached 0 in
+its seventh iteration. When the router was stopped in its fifteenth iteration, its log gave the
+kind and layer of the 42::
+
+    [INFO DRT-0199]   Number of violations = 42.
+    Viol/Layer          M4     M5
+    Rect Only            6     36
+    [INFO DRT-0200] Skipping iteration 12
+
+The kit requires every shape on M2 to M7 to be a rectangle (``LEF58_RECTONLY``). The only shapes
+new to this run on M4 and M5 are the forward and trunk nets at twice the width, and where such a
+wire meets a via or a narrower segment it makes an L or a T. The forward chain and the trunk
+therefore keep twice the spacing but no longer twice the width (``flow/cts.tcl``). The estimate
+from the global routes takes each layer's resistance per unit length at default width, so the
+forward delay figures above should hold for the narrower wire too; only extraction will show it.
 
 Classes
 -------

@@ -160,7 +160,7 @@ figures are the ``signoff`` command's, worst over its corners.
      - -528.4 (flow)
      - -0.3 at FF (flow)
      - none
-     - 42 after nine router iterations, not converged
+     - 42 after ten router iterations, not converged
      - 65,271
      - not run
      - ``fourth-pass.rst``
