@@ -45,7 +45,7 @@ set register_clock [at_mean_arrival cfg_clk]
 
 # Upper bounds of the forward delay from clk to east_clk (and cfg_clk to east_cfg_clk), by which
 # the abutted copy is clocked later than this one: 120 ps at SS and 85 ps at FF. The forward chain
-# crosses 230 um in three buffers at twice the wire spacing, about 107 ps at SS and 72 ps at FF at global
+# crosses 230 um in three buffers on wide wires, about 107 ps at SS and 72 ps at FF at global
 # route; each bound leaves about 13 ps over that, and checks/forward_delay.tcl holds the layout to
 # both.
 set forward_delay_slow 120

@@ -208,7 +208,7 @@ with the run that showed the failing case.
        repeaters, so every east output had to hold 155 ps at FF. The 1,590 delay cells that this
        needed crowded the east edge, 18 outputs missed setup at SS and 140 missed hold at FF.
      - serious
-     - The forward chain has three stages on wires at twice the spacing, and the constraints bound the forward
+     - The forward chain has three stages on wide wires, and the constraints bound the forward
        delay by 120 ps at SS and 85 ps at FF. The east outputs hold until 115 ps at FF, and the east
        ready inputs get 550 ps.
      - forward delay check at SS and FF with its fault input (``make check-forward-delay``), each

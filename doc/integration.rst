@@ -72,7 +72,7 @@ Clocks and resets
 -----------------
 
 ``clk`` and ``cfg_clk`` enter the first copy at its west pins. Inside, each drives the copy's
-clock tree and, apart from the tree, a chain of three buffers, on wires at twice the spacing, to ``east_clk`` and
+clock tree and, apart from the tree, a chain of three buffers on wide wires to ``east_clk`` and
 ``east_cfg_clk`` (one beside the west pin, one at the middle of the die and the port buffer beside
 the east pin). The second copy is therefore clocked later than the first by this forward delay.
 The constraints bound it by 120 ps at SS and 85 ps at FF, and the east port budgets assume these

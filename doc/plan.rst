@@ -264,7 +264,7 @@ starts. Insertion delay is at most 350 ps and skew at most 80 ps to every regist
 pin at SS and FF, so that abutted copies time against each other.
 
 The trunk is a repeater beside the pin that drives the tree's first buffers at the centre over a
-wire at twice the spacing. The RTL's 59 clock
+wire of twice the width and spacing. The RTL's 59 clock
 gates each drive up to 160 flip-flops across the die; the clock-tree stage copies each gate so that
 every copy drives at most 16 neighbouring flip-flops, with the gate's own clock, enable and test
 enable, and hangs the copies one level above the leaf buffers, so that gated and free flip-flops
@@ -278,9 +278,9 @@ of the group means.
 off the tree. The forward delay d sets the hold that every east output must give the abutted copy,
 so the chain is built for the least delay: a repeater beside the west pin, one in the channel at
 the middle of the die (120.5 um) and the port buffer beside the east pin, all BUFx16f in SLVT, on
-wires at twice the spacing. Twice the width as well would lower their resistance, but the kit
-requires every shape on M2 to M7 to be a rectangle, and the fourth routed run's detailed router
-stalled on 42 such violations on M4 and M5 where the wide wires met narrower shapes. Five
+wires of twice the width and spacing. The kit requires every shape on M2 to M7 to be a rectangle,
+and the fourth routed run's detailed router stalled on 42 such violations on M4 and M5 where the
+wide wires met narrower shapes, so a wide wire that routes clean is still to be found. Five
 repeaters on plain wires gave 158.6 ps at SS and
 112.1 ps at FF on the third routed run. The three-stage chain read 106.7 ps at SS and 70.9 ps at
 FF at global route on the fourth routed run. The constraints bound d by 120 ps at SS and 85 ps at

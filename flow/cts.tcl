@@ -102,20 +102,21 @@ proc forward_chain {port} {
   }
   puts "forward chain of $port: repeaters at [lmap x $spots {format %.1f $x}] um, port buffer at [format %.1f [expr {double($east_x) / $::dbu}]] um"
 
-  # Wider spacing
+  # Wide wires
   set inst $feedthrough
   while {$inst ne $port_buffer} {
     set driven [[$inst findITerm Y] getNet]
-    assign_ndr -ndr forward_spaced -net [$driven getName]
+    assign_ndr -ndr forward_wide -net [$driven getName]
     set inst [[lindex [lmap iterm [$driven getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
   }
-  assign_ndr -ndr forward_spaced -net [[[$port_buffer findITerm Y] getNet] getName]
+  assign_ndr -ndr forward_wide -net [[[$port_buffer findITerm Y] getNet] getName]
   return [$feedthrough findITerm A]
 }
-# The chain's nets, and the clk trunk below, keep twice the spacing from their neighbours. Twice the
-# width as well stalled the detailed router at 42 Rect Only violations on M4 and M5, whose shapes
-# the kit requires to be rectangles (runs/fourth-pass.rst).
-create_ndr -name forward_spaced -spacing *2
+# The chain's nets, and the clk trunk below, are drawn at twice the width and spacing, which halves
+# their resistance, the larger share of their delay over 115 to 230 um. At twice the spacing alone
+# the forward delay read 130.2 ps at SS at global route, over its bound. The wide wires stalled the
+# detailed router at 42 Rect Only violations on M4 and M5, which is still open (runs/fourth-pass.rst).
+create_ndr -name forward_wide -spacing *2 -width *2
 set forward_inputs [list [forward_chain clk] [forward_chain cfg_clk]]
 
 # The tree builder would take the chain's first buffer for a sink, so that input is off the clock
@@ -285,7 +286,7 @@ odb::dbInst_destroy $root_buffer
 [$repeater findITerm Y] disconnect
 [$repeater findITerm Y] connect [lindex $roots 0]
 odb::dbNet_destroy $trunk_net
-assign_ndr -ndr forward_spaced -net [[lindex $roots 0] getName]
+assign_ndr -ndr forward_wide -net [[lindex $roots 0] getName]
 
 # Register tree nets of a clock, with the leaves that drive flip-flops
 proc tree_nets {root} {

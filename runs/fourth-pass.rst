@@ -103,10 +103,35 @@ kind and layer of the 42::
 
 The kit requires every shape on M2 to M7 to be a rectangle (``LEF58_RECTONLY``). The only shapes
 new to this run on M4 and M5 are the forward and trunk nets at twice the width, and where such a
-wire meets a via or a narrower segment it makes an L or a T. The forward chain and the trunk
-therefore keep twice the spacing but no longer twice the width (``flow/cts.tcl``). The estimate
-from the global routes takes each layer's resistance per unit length at default width, so the
-forward delay figures above should hold for the narrower wire too; only extraction will show it.
+wire meets a via or a narrower segment it makes an L or a T.
+
+A trial on this run's placement kept those nets at twice the spacing but at default width, and
+went through the tree stage and global route (not detailed route). Its setup and hold met at the
+tree repair stage, but the wide wires carry about half of the gain in forward delay:
+
+.. list-table:: Global route, same placement
+   :header-rows: 1
+
+   * - Forward and trunk wires
+     - Forward delay at SS, FF
+     - ``clk`` insertion, skew at SS
+     - Setup WNS, TNS at SS
+     - Hold WNS at FF
+   * - twice the width and spacing (this run)
+     - 106.7 ps, 70.9 ps
+     - 316.0 ps, 36.5 ps
+     - -26.0 ps, -528.4 ps
+     - -0.3 ps
+   * - twice the spacing only
+     - 130.2 ps, 94.5 ps
+     - 337.9 ps, 43.7 ps
+     - -26.1 ps, -371.0 ps
+     - -2.6 ps
+
+At default width the forward delay is over its bounds of 120 and 85 ps, so the flow keeps the wide
+wires, and a wide wire that the router can draw with rectangles only is the open item. Candidates
+are a wide rule on M6 and M7 alone with the long runs held to those layers, or wide wires drawn
+by the flow as straight pre-routes between the repeaters.
 
 Classes
 -------

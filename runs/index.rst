@@ -164,3 +164,14 @@ figures are the ``signoff`` command's, worst over its corners.
      - 65,271
      - not run
      - ``fourth-pass.rst``
+   * - spacing-trial
+     - 4b847f5 (flow)
+     - global route on the placement of fourth-pass, forward and trunk wires at default width
+     - -26.1 (flow)
+     - -371.0 (flow)
+     - -2.6 at FF (flow)
+     - none
+     - not run
+     - 65,445
+     - not run
+     - ``fourth-pass.rst``

@@ -16,8 +16,8 @@ paths and the `chain_pos` feedthrough. The fourth run (fourth-pass) rebuilt the 
 the least delay and shortened the clock tree: at global route the east outputs meet setup and hold,
 the forward delay reads 106.7 ps at SS and the latest register 316.0 ps, but west valid and ready
 inputs miss setup by 26.0 ps, and its detailed route stalled at 42 Rect Only violations on M4 and
-M5, which the forward and trunk wires at twice the width caused, and was stopped. Those wires now
-keep twice the spacing at default width.
+M5, which the forward and trunk wires at twice the width caused, and was stopped. At default
+width those wires miss the forward delay bound, so a wide wire that routes clean is still open.
 Each open item is in `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -33,7 +33,7 @@ Each open item is in `signoff/pending` with its figure and cause.
 | Routing | no overflow, no DRC | no overflow; 0 router violations; sign-off drc and lvs pass | third-pass |
 | SLVT share | at most 25% | 6.25% | third-pass |
 | Clock insertion and skew | at most 350 ps and 80 ps | `clk` 278.4 to 356.7 ps, 78.3 ps at SS; 183.7 to 254.0 ps, 70.2 ps at FF (extracted, 6.7 ps over at SS). At global route on fourth-pass: at most 316.0 ps, 36.5 ps at SS; 207.9 ps, 32.2 ps at FF | third-pass; fourth-pass |
-| Forward delay `clk` to `east_clk` | within the constraints' 120 ps at SS and 85 ps at FF (160 and 125 ps until third-pass) | 158.6 ps, 112.1 ps with five repeaters (third-pass, extracted); 106.7 ps, 70.9 ps with three stages (fourth-pass, global route estimate at default wire width) | third-pass; fourth-pass |
+| Forward delay `clk` to `east_clk` | within the constraints' 120 ps at SS and 85 ps at FF (160 and 125 ps until third-pass) | 158.6 ps, 112.1 ps with five repeaters (third-pass, extracted); 106.7 ps, 70.9 ps with three stages on wide wires (fourth-pass, global route) | third-pass; fourth-pass |
 | Static IR drop | within 3% per rail (2% designed) | 0.97% VDD, 0.96% VSS (sign-off, workload power); the own check by layer group reads 0.942% and 0.943%, with the rails alone over their 0.25% share (0.300% and 0.350%) | third-pass (own check at 8d78357) |
 | Power | reported | 72.36 mW at TT on the workload, 42.2 mW of it in the SRAM views | third-pass |
 | Throughput | one candidate every 128/L cycles | 32 cycles at L = 4 (`FIGURE candidate_cycles`, bench run workload) | third-pass |
