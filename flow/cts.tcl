@@ -112,11 +112,15 @@ proc forward_chain {port} {
   assign_ndr -ndr forward_wide -net [[[$port_buffer findITerm Y] getNet] getName]
   return [$feedthrough findITerm A]
 }
-# The chain's nets, and the clk trunk below, are drawn at twice the width and spacing, which halves
-# their resistance, the larger share of their delay over 115 to 230 um. At twice the spacing alone
-# the forward delay read 130.2 ps at SS at global route, over its bound. The wide wires stalled the
-# detailed router at 42 Rect Only violations on M4 and M5, which is still open (runs/fourth-pass.rst).
-create_ndr -name forward_wide -spacing *2 -width *2
+# The chain's nets, and the clk trunk below, run over 115 to 230 um on M6, where their resistance
+# is the larger share of their delay. At the default width the forward delay read 130.2 ps at SS at
+# global route, over its bound. They are drawn five tracks wide on M6 and M7 only (0.16 um, a width
+# of the layers' width table and an odd multiple of the least width, as the deck's M6.W.3 and M7.W.3
+# require), with the wide-metal spacing of 0.072 um and some more. On M1 to M5 they keep the default
+# width at twice the spacing: at twice the width there, the default vias' M5 enclosure stood past
+# the wire's end, and the detailed router stalled at 42 Rect Only violations on M4 and M5
+# (runs/fourth-pass.rst); twice the width is also an even multiple, which the deck bars.
+create_ndr -name forward_wide -width {M6:M7 0.16} -spacing {M1:M5 *2 M6:M7 0.08 M8:M9 *2}
 set forward_inputs [list [forward_chain clk] [forward_chain cfg_clk]]
 
 # The tree builder would take the chain's first buffer for a sink, so that input is off the clock

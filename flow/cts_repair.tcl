@@ -17,6 +17,12 @@ read_constraints_again {estimate_parasitics -placement}
 unset_dont_use $::env(SLVT_CELLS)
 unset_dont_use $::env(HOLD_CELLS)
 
+# Repeaters on long wires
+# Before the east outputs' delay cells, which repair may not touch and the resizer cannot buffer in
+# front of (RSZ-3006). The resizer's own length limit on this kit is 178 um.
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) -slew_margin $::env(SLEW_MARGIN_PCT) \
+  -cap_margin $::env(CAP_MARGIN_PCT)
+
 # Hold delay of the east outputs
 # Each east output must hold until 155 ps after the mean clock at FF and arrive by 420 ps at SS,
 # so its path may be at most 2.3 times slower at SS than at FF. Hold repair put its delay cells
