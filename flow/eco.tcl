@@ -39,11 +39,11 @@ repair_timing -setup -sequence vt_swap -setup_margin $::env(CTS_SETUP_MARGIN_PS)
 keep_east_hold 0
 
 # Hold: slower versions of data path cells where setup leaves room
-# repair_timing adds cells for hold, so each failing path is walked here instead. A cell goes one
-# step slower (SLVT to RVT, RVT to LVT) when that helps the path's hold and leaves the cell's own
-# setup slack above the margin; otherwise it is put back.
+# repair_timing adds cells for hold, so each failing path is walked here instead. A cell goes
+# slower, a step at a time (SLVT to LVT, LVT to RVT), while that helps the path's hold and leaves
+# the cell's own setup slack above the margin; the last step that doesn't is put back.
 proc slower {master} {
-  foreach {from to} {_SL _R _R _L} {
+  foreach {from to} {_SL _L _L _R} {
     if {[string match *$from $master]} {
       set name [string range $master 0 end-[string length $from]]$to
       return [[ord::get_db] findMaster $name]
@@ -84,17 +84,23 @@ foreach end [sta::find_timing_paths -path_delay min -group_path_count 2000 -endp
       continue
     }
     set db_inst [sta::sta_to_db_inst $inst]
-    set master [$db_inst getMaster]
-    set candidate [slower [$master getName]]
-    if {$candidate eq "NULL" || [string match east_hold* [$db_inst getName]]} {
+    if {[string match east_hold* [$db_inst getName]]} {
       continue
     }
-    set before [get_property $end_pin slack_min]
-    $db_inst swapMaster $candidate
-    if {[get_property $end_pin slack_min] > $before && [worst_setup $inst] >= $setup_margin} {
-      incr swapped
-    } else {
-      $db_inst swapMaster $master
+    while {[get_property $end_pin slack_min] < $hold_margin} {
+      set master [$db_inst getMaster]
+      set candidate [slower [$master getName]]
+      if {$candidate eq "NULL"} {
+        break
+      }
+      set before [get_property $end_pin slack_min]
+      $db_inst swapMaster $candidate
+      if {[get_property $end_pin slack_min] > $before && [worst_setup $inst] >= $setup_margin} {
+        incr swapped
+      } else {
+        $db_inst swapMaster $master
+        break
+      }
     }
   }
   if {[get_property $end_pin slack_min] < 0} {
