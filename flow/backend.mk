@@ -142,17 +142,18 @@ $(OUT)/stamps/fill: $(OUT)/routed.odb FORCE
 	$(call stamp,$< flow/fill.tcl $(REPAIR_SCRIPTS),$(FILL_VARS))
 
 $(OUT)/filled.odb: $(OUT)/stamps/fill
-	$(call openroad,fill,flow/fill.tcl)
+	FILL_INPUT=$(OUT)/routed.odb FILL_OUTPUT=$@ $(call openroad,fill,flow/fill.tcl)
 
 # ECO
 # The timing ECO swaps threshold voltages on the routed and filled database and needs no routing,
 # and the final views are written from its result. A filled database without a fill stamp is
 # another run's, linked in for a trial, and is taken as it is rather than rebuilt.
 $(OUT)/stamps/eco: $(if $(wildcard $(OUT)/stamps/fill)$(if $(wildcard $(OUT)/filled.odb),,missing),$(OUT)/filled.odb) FORCE
-	$(call stamp,$(OUT)/filled.odb flow/eco.tcl $(REPAIR_SCRIPTS),$(ECO_VARS))
+	$(call stamp,$(OUT)/filled.odb flow/eco.tcl flow/fill.tcl $(REPAIR_SCRIPTS),$(ECO_VARS))
 
 $(OUT)/eco.odb: $(OUT)/stamps/eco
 	$(call openroad,eco,flow/eco.tcl)
+	FILL_INPUT=$(OUT)/eco_swapped.odb FILL_OUTPUT=$@ $(call openroad,eco_fill,flow/fill.tcl)
 
 # The ECO with new cells, an incremental global route and a detailed route of the changed nets. It
 # is not in the chain: its detailed route reached 18 GB at four threads and was stopped

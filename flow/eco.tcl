@@ -64,14 +64,29 @@ proc worst_setup {inst} {
 }
 
 set hold_margin $::env(HOLD_MARGIN_PS)
-set setup_margin $::env(HOLD_SETUP_MARGIN_PS)
+# The earlier stages keep 25 ps of setup on paths that hold repair delays, for the error of their
+# estimates. Here the parasitics are extracted, and on third-pass sign-off read setup within 0.2 ps
+# of this stage, so a swap keeps the setup margin of the repair above.
+set setup_margin $::env(CTS_SETUP_MARGIN_PS)
 set swapped 0
 set unfixed {}
+# A swap leaves the timer's path objects stale, so each endpoint's path is found afresh and kept
+# as its pins
+set ends {}
 foreach end [sta::find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max [expr {$hold_margin * 1e-12}]] {
-  set end_pin [[$end vertex] pin]
+    -slack_max $hold_margin] {
+  lappend ends [[$end vertex] pin]
+}
+foreach end_pin $ends {
+  if {[get_property $end_pin slack_min] >= $hold_margin} {
+    continue
+  }
   set end_inst [$end_pin instance]
-  foreach pin [lreverse [[$end path] pins]] {
+  set pins {}
+  foreach point [get_property [lindex [find_timing_paths -to $end_pin -path_delay min] 0] points] {
+    lappend pins [get_property $point pin]
+  }
+  foreach pin [lreverse $pins] {
     if {[get_property $end_pin slack_min] >= $hold_margin} {
       break
     }
@@ -109,6 +124,12 @@ foreach end [sta::find_timing_paths -path_delay min -group_path_count 2000 -endp
 }
 puts "eco: $swapped cells made slower for hold, [llength $unfixed] hold endpoints left negative"
 
+# Figures after the ECO
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_figures $out/eco.rpt
+report_checks -corner ss -path_delay max -group_path_count 5 -format end
+report_checks -corner ff -path_delay min -group_path_count 5 -format end
+
 global_route -end_incremental
 
 # What changed
@@ -124,16 +145,8 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
 }
 puts "eco: $changed cells changed threshold voltage"
 
-# Fillers match their neighbours' implant again
+# Fillers go, so that new ones match their neighbours' implant
+# They are placed again in a session of their own (flow/fill.tcl): in this one the placer still
+# took the removed fillers' sites as taken and placed none.
 remove_fillers
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_supplies
-write_db $out/eco.odb
-
-# Figures after the ECO
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_figures $out/eco.rpt
-report_checks -corner ss -path_delay max -group_path_count 5 -format end
-report_checks -corner ff -path_delay min -group_path_count 5 -format end
+write_db $out/eco_swapped.odb

@@ -1,7 +1,7 @@
 # Filler cells in every gap of every row
 source flow/load.tcl
 set ::clock_tree_built 1
-load_checkpoint $out/routed.odb
+load_checkpoint $::env(FILL_INPUT)
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
@@ -28,4 +28,4 @@ if {$covered < $free} {
   error "[expr {($free - $covered) / $site_width / [[[lindex [$block getRows] 0] getSite] getHeight]}] row sites are left empty"
 }
 
-write_db $out/filled.odb
+write_db $::env(FILL_OUTPUT)
