@@ -142,7 +142,7 @@ $(OUT)/stamps/fill: $(OUT)/routed.odb FORCE
 	$(call stamp,$< flow/fill.tcl $(REPAIR_SCRIPTS),$(FILL_VARS))
 
 $(OUT)/filled.odb: $(OUT)/stamps/fill
-	FILL_INPUT=$(OUT)/routed.odb FILL_OUTPUT=$@ $(call openroad,fill,flow/fill.tcl)
+	FILL_INPUT=$(OUT)/routed.odb FILL_SWAPS= FILL_OUTPUT=$@ $(call openroad,fill,flow/fill.tcl)
 
 # ECO
 # The timing ECO swaps threshold voltages on the routed and filled database and needs no routing,
@@ -153,7 +153,8 @@ $(OUT)/stamps/eco: $(if $(wildcard $(OUT)/stamps/fill)$(if $(wildcard $(OUT)/fil
 
 $(OUT)/eco.odb: $(OUT)/stamps/eco
 	$(call openroad,eco,flow/eco.tcl)
-	FILL_INPUT=$(OUT)/eco_swapped.odb FILL_OUTPUT=$@ $(call openroad,eco_fill,flow/fill.tcl)
+	FILL_INPUT=$(OUT)/filled.odb FILL_SWAPS=$(OUT)/eco_swaps.txt FILL_OUTPUT=$@ \
+	  $(call openroad,eco_fill,flow/fill.tcl)
 
 # The ECO with new cells, an incremental global route and a detailed route of the changed nets. It
 # is not in the chain: its detailed route reached 18 GB at four threads and was stopped

@@ -130,23 +130,25 @@ report_figures $out/eco.rpt
 report_checks -corner ss -path_delay max -group_path_count 5 -format end
 report_checks -corner ff -path_delay min -group_path_count 5 -format end
 
-global_route -end_incremental
-
 # What changed
-set changed 0
+set changed {}
 dict for {name master} $masters {
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-    incr changed
+  if {$inst eq "NULL"} {
+    error "the ECO removed $name"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend changed "$name [[$inst getMaster] getName]"
   }
 }
 if {[llength [$block getInsts]] != [dict size $masters]} {
-  error "the ECO added or removed cells"
+  error "the ECO added cells"
 }
-puts "eco: $changed cells changed threshold voltage"
+puts "eco: [llength $changed] cells changed threshold voltage"
 
-# Fillers go, so that new ones match their neighbours' implant
-# They are placed again in a session of their own (flow/fill.tcl): in this one the placer still
-# took the removed fillers' sites as taken and placed none.
-remove_fillers
-write_db $out/eco_swapped.odb
+# The swaps go to the database in a session of their own (flow/fill.tcl), which also places the
+# fillers again to match their neighbours' implant. Closing the router's incremental mode here
+# dropped the wires of every net on a swapped cell.
+set file [open $out/eco_swaps.txt w]
+puts $file [join $changed \n]
+close $file

@@ -1,7 +1,41 @@
 # Filler cells in every gap of every row
 source flow/load.tcl
-set ::clock_tree_built 1
-load_checkpoint $::env(FILL_INPUT)
+read_db $::env(FILL_INPUT)
+set block [ord::get_db_block]
+
+# Threshold voltage swaps of the ECO
+# Every wire must survive them, and the old fillers go, so that new ones match their neighbours.
+if {$::env(FILL_SWAPS) ne ""} {
+  set wired 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr wired
+    }
+  }
+  set file [open $::env(FILL_SWAPS)]
+  set swaps [split [string trim [read $file]] \n]
+  close $file
+  foreach swap $swaps {
+    lassign [split $swap] name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "swap $swap names no cell or no master"
+    }
+    $inst swapMaster $master
+  }
+  set still 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr still
+    }
+  }
+  puts "eco swaps [llength $swaps], nets with wires $wired before and $still after"
+  if {$still != $wired} {
+    error "the swaps dropped the wires of [expr {$wired - $still}] nets"
+  }
+  remove_fillers
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
@@ -9,7 +43,6 @@ global_connect
 check_supplies
 
 # A row with an empty site left would show here as a gap between neighbouring cells
-set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set covered 0
 foreach inst [$block getInsts] {
