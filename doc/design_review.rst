@@ -25,8 +25,7 @@ First review
      - Clocks, resets, ``chain_pos`` and the register port are forwarded to east pins on the track
        and layer of their west pins.
      - floorplan check (``make check-floorplan``); pin edge check; pair bench (``tb/run_icarus.sh``);
-       pair timing on the hand-off views (``make check-pair-timing``, on the database of run
-       third-pass)
+       pair timing on the hand-off views (``make check-pair-timing``, run fifth-pass)
    * - R2
      - A copy-select register crossing on a toggle loses its value after a reset of either side and
        opens the ports before it arrives.
@@ -79,15 +78,14 @@ First review
      - East data outputs must hold until the forward delay plus 30 ps after the mean clock at FF;
        the west readies are held to 400 ps, so the east ready inputs get 400 ps plus the forward
        delay (at least 550 ps), and the register inputs 2400 ps plus the forward delay.
-     - ``constraints/func.sdc``; each copy's sign-off at SS and FF (run third-pass); pair timing on
-       the hand-off views at SS and FF (database of third-pass, with its bounds); see C1 for the
-       bounds now in use
+     - ``constraints/func.sdc``; each copy's sign-off at SS, TT and FF (run fifth-pass); pair
+       timing on the hand-off views at SS and FF (run fifth-pass); see C1 for the bounds now in use
    * - R10
      - The drop budget spent the whole 3% inside the macro.
      - minor
      - Designed to 2% by layer group, the 3% limit stands.
      - ``ir`` at sign-off (3% per rail) and the drop check by layer group (``checks/ir_layers.tcl``),
-       both on run third-pass
+       both on run fifth-pass
    * - R11
      - The region table gave a bank less than its width and the east strip less than 14 um.
      - minor
@@ -211,7 +209,6 @@ with the run that showed the failing case.
      - The forward chain has three stages on wide wires, and the constraints bound the forward
        delay by 120 ps at SS and 85 ps at FF. The east outputs hold until 115 ps at FF, and the east
        ready inputs get 550 ps.
-     - forward delay check at SS and FF with its fault input (``make check-forward-delay``), each
-       copy's sign-off and pair timing on the hand-off views, none of them run yet on a routed
-       database with this chain (run fourth-pass stopped in detailed route; 106.7 and 70.9 ps at
-       global route)
+     - forward delay check at SS and FF with its fault input (``make check-forward-delay``):
+       106.6 ps and 75.7 ps extracted on run fifth-pass; that run's sign-off at SS, TT and FF, and
+       pair timing on its hand-off views

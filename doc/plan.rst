@@ -277,16 +277,17 @@ of the group means.
 ``clk`` and ``cfg_clk`` reach ``east_clk`` and ``east_cfg_clk`` through chains of their own, kept
 off the tree. The forward delay d sets the hold that every east output must give the abutted copy,
 so the chain is built for the least delay: a repeater beside the west pin, one in the channel at
-the middle of the die (120.5 um) and the port buffer beside the east pin, all BUFx16f in SLVT, on
-wires of twice the width and spacing. The kit requires every shape on M2 to M7 to be a rectangle,
-and the fourth routed run's detailed router stalled on 42 such violations on M4 and M5 where the
-wide wires met narrower shapes, so a wide wire that routes clean is still to be found. Five
-repeaters on plain wires gave 158.6 ps at SS and
-112.1 ps at FF on the third routed run. The three-stage chain read 106.7 ps at SS and 70.9 ps at
-FF at global route on the fourth routed run. The constraints bound d by 120 ps at SS and 85 ps at
-FF, which leaves about 13 ps (12% to 18%) for the difference between that estimate and
-extraction, and ``checks/forward_delay.tcl`` holds the extracted layout to both bounds. That run's
-detailed route did not finish, so the margin has not been measured against extraction yet.
+the middle of the die (120.5 um) and the port buffer beside the east pin, all BUFx16f in SLVT. The
+long runs lie on M6, where the wires are five tracks wide (0.16 um) with the wide-metal spacing.
+That width is in the kit's width table and an odd multiple of the least width, as the deck
+requires, and a wire that wide ends beyond the enclosure of every via, as the rectangle-only rule
+on M2 to M7 requires. Twice the width on every layer broke both rules and stalled the fourth
+routed run's detailed route. Below M6 the wires keep the default width at twice the spacing.
+Five repeaters on plain wires gave 158.6 ps at SS and 112.1 ps at FF on the third routed run. The
+three-stage chain reads 106.6 ps at SS and 75.7 ps at FF on the rising edge, extracted, on the fifth routed run
+(100.1 ps and 64.1 ps at global route). The constraints bound d by 120 ps at SS and 85 ps at FF,
+which leaves 13.4 ps (11%) and 9.3 ps (11%) to the extracted figures, and
+``checks/forward_delay.tcl`` holds the extracted layout to both bounds.
 
 Each reset is synchronized for assertion and release by two flip-flops (``smvd_reset_sync``) and
 then delayed one more cycle for the internal logic, so the port outputs clear one edge ahead of the

@@ -175,3 +175,14 @@ figures are the ``signoff`` command's, worst over its corners.
      - 65,445
      - not run
      - ``fourth-pass.rst``
+   * - fifth-pass
+     - 4e8bc98 (RTL), 29c18df (flow), placement of fourth-pass
+     - routed, filled, threshold voltage ECO, GDS, sign-off, hand-off views
+     - +0.5 (sign-off, ``shift``); +4.5 in ``func``
+     - 0.0 (sign-off)
+     - +1.4 at FF (sign-off)
+     - none
+     - 0 (router); sign-off drc and lvs pass
+     - 65,914
+     - 9,597 cells (sign-off)
+     - ``fifth-pass.rst``

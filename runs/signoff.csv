@@ -2,16 +2,16 @@ name,figure,value
 smvd,bench_candidate_cycles,32
 smvd,bench_lanes,4
 smvd,candidate_cycles_times_lanes,128
-smvd,cell_area_um2,9533.56
+smvd,cell_area_um2,9596.69
 smvd,core_area_um2,26396.8
 smvd,die_area_um2,26958.4
-smvd,excepted_endpoints,2342
+smvd,excepted_endpoints,2246
 smvd,exceptions,22
-smvd,hold_slack_ns,-0.023775
+smvd,hold_slack_ns,0.001354
 smvd,max_delays_ns,11.3
 smvd,period_ns,1
-smvd,power_mw,72.3638
-smvd,setup_slack_ns,-0.035838
+smvd,power_mw,71.961
+smvd,setup_slack_ns,0.000469
 smvd,synth_cells,55906
-smvd,timed_endpoints,44609
-smvd,wire_length_um,449365
+smvd,timed_endpoints,44545
+smvd,wire_length_um,459752
