@@ -6,10 +6,8 @@ west edge of the first copy of each pair. The second copy is placed directly eas
 every west input from the first copy's east pins by abutment, with no routing between the two.
 Each copy returns its results on its north edge and has separate scan ports on its south edge.
 The interface specification gives the ports and their behaviour, and the plan derives the
-floorplan, clocks and budgets. Each measured figure below names its run. The clock figures are
-the global-route estimates of run fourth-pass, the first with the present clock tree and forward
-chain, whose detailed route has not finished. The drop, power and view figures come from run
-third-pass, the last routed run.
+floorplan, clocks and budgets. Every measured figure below is from run fifth-pass (RTL 4e8bc98,
+flow 29c18df), the layout of release 1.0, extracted or from its sign-off.
 
 Placement
 ---------
@@ -72,15 +70,15 @@ Clocks and resets
 -----------------
 
 ``clk`` and ``cfg_clk`` enter the first copy at its west pins. Inside, each drives the copy's
-clock tree and, apart from the tree, a chain of three buffers on wide wires to ``east_clk`` and
-``east_cfg_clk`` (one beside the west pin, one at the middle of the die and the port buffer beside
-the east pin). The second copy is therefore clocked later than the first by this forward delay.
+clock tree and, apart from the tree, a chain of three buffers to ``east_clk`` and ``east_cfg_clk``
+(one beside the west pin, one at the middle of the die and the port buffer beside the east pin),
+on M6 wires five tracks wide. The second copy is therefore clocked later than the first by this forward delay.
 The constraints bound it by 120 ps at SS and 85 ps at FF, and the east port budgets assume these
 bounds. From the west pin, the clock insertion delay to every register and SRAM clock pin is at
 most 350 ps and the skew at most 80 ps, at SS and at FF. The chip's clock tree balances the first
 copy's ``clk`` pin only.
 
-.. list-table:: Clock figures at global route, run fourth-pass (estimates, not extracted)
+.. list-table:: Clock figures, extracted (own checks on run fifth-pass)
    :header-rows: 1
 
    * - Figure
@@ -88,29 +86,32 @@ copy's ``clk`` pin only.
      - FF
      - Bound
    * - Forward delay, ``clk`` to ``east_clk``
-     - 106.7 ps
-     - 70.9 ps
+     - 106.6 ps
+     - 75.7 ps
      - 120 ps at SS, 85 ps at FF
    * - Forward delay, ``cfg_clk`` to ``east_cfg_clk``
-     - 110.4 ps
-     - 74.9 ps
+     - 107.7 ps
+     - 76.7 ps
      - 120 ps at SS, 85 ps at FF
    * - ``clk`` insertion, latest
-     - 316.0 ps
-     - 207.9 ps
+     - 309.5 ps
+     - 206.8 ps
      - 350 ps
    * - ``clk`` skew
-     - 36.5 ps
-     - 32.2 ps
+     - 67.5 ps
+     - 48.8 ps
      - 80 ps
    * - ``cfg_clk`` insertion, latest
-     - 223.4 ps
-     - 150.3 ps
+     - 211.7 ps
+     - 144.0 ps
      - 350 ps
    * - ``cfg_clk`` skew
-     - 23.5 ps
-     - 15.7 ps
+     - 32.3 ps
+     - 21.4 ps
      - 80 ps
+
+The forward delays are for the rising edge. The falling edge takes 114.9 ps at SS and 81.0 ps at
+FF on ``clk``.
 
 The reset pins may assert at any time, and each copy synchronizes them for assertion and release.
 The raw resets are buffered to ``east_rst_n`` and ``east_cfg_rst_n``, and the inverted strap to
@@ -139,8 +140,10 @@ to those strap ends within 1% at the macro's current. Bumps or feeds through M8 
 can only lower the macro's drop. The analysis takes 6 mW for each 256x128 SRAM and 4 mW for the
 64x256.
 
-On run third-pass, sign-off gives a static drop of 0.97% on VDD and 0.96% on VSS (estimate), and
-a power of 72.36 mW at TT on the bench workload (estimate). Both rest on the SRAMs'
+Sign-off gives a static drop of 0.96% on VDD and 0.89% on VSS (estimate), and a power of 71.96 mW
+at TT on the bench workload (estimate). The drop check by layer group reads 0.931% on VDD and
+0.859% on VSS in all, within the macro's 2%, but the VDD rails alone take 0.446%, over their
+0.25% share, so the split between the layer groups is not met. Both rest on the SRAMs'
 typical-only views. The Liberty views carry no power data, so the chip takes the macro's power
 from this figure.
 
@@ -215,18 +218,22 @@ Checks of the views
 The boundary arc check (``checks/boundary_arcs.tcl``, ``make check-boundary-arcs``) times the
 netlist with the SPEF at SS, TT and FF and one instance of each corner's views, with the same
 procedures that write the views. It fails when any arc differs by more than 5 ps or a port has no
-arc. On the views of run third-pass the worst difference is 0.00 ps at SS, TT and FF. The check runs only at the constraints' output loads and with no input slew, so it shows that
-the views reproduce the netlist timing under those conditions and at no other load or slew.
+arc. On the views of run fifth-pass the worst difference is 0.00 ps in every arc class at SS, TT
+and FF, with no port left without an arc. The check runs only at the constraints' output loads and
+with no input slew, so it shows that the views reproduce the netlist timing under those conditions
+and at no other load or slew.
 
 The pair check (``checks/pair_timing.tcl``, ``make check-pair-timing``) builds two abutted copies
 on the hand-off Liberty views and abstract and times them at SS and FF. Each east pin must meet
 its west twin on the same layer and track in the abstract, so the copies connect pin to pin with
 no wire. It judges setup and hold on every group that crosses the abutment (forward data, readies,
 register requests and acknowledges), checks the forwarded clocks against the forward bounds and
-times the fed-through resets and strap. On the views of run third-pass, with that run's forward
-bounds of 160 ps at SS and 125 ps at FF, the worst setup slack over the judged groups is +143.3 ps
-at SS and +455.7 ps at FF (readies), and the worst hold slack +124.2 ps at SS and +37.2 ps at FF
-(forward data).
+times the fed-through resets and strap. On the views of run fifth-pass the worst setup slack over
+the judged groups is +149.5 ps at SS and +488.0 ps at FF, and the worst hold slack +178.5 ps at SS
+and +70.3 ps at FF, all on the forward data. The forwarded clocks reach the second copy 95.2 ps
+(SS) and 71.6 ps (FF) after the first copy's clock pin on the views' arcs, which are taken at the
+abutted pin's load and with no input slew, against 106.6 ps and 75.7 ps in the flat forward delay
+check.
 
 Scan and test
 -------------
@@ -247,6 +254,8 @@ Not checked
 * The views at loads and input slews other than the constraints'. The pair check and the top time
   the views at the loads of the pins they drive, on the slopes of ``write_timing_model``.
 * Antenna values of the macro's pins, which the abstract does not carry.
+* The kit's drc deck on the windows that sign-off does not sample. It ran on 58 of the die's 288
+  windows of 10 um.
 * The SRAMs at SS and FF. Their views are typical only, and every figure that rests on them is an
   estimate.
 * Mirrored placement.
