@@ -72,9 +72,9 @@ Clocks and resets
 ``clk`` and ``cfg_clk`` enter the first copy at its west pins. Inside, each drives the copy's
 clock tree and, apart from the tree, a chain of three buffers to ``east_clk`` and ``east_cfg_clk``
 (one beside the west pin, one at the middle of the die and the port buffer beside the east pin),
-on M6 wires five tracks wide. The second copy is therefore clocked later than the first by this forward delay.
-The constraints bound it by 120 ps at SS and 85 ps at FF, and the east port budgets assume these
-bounds. From the west pin, the clock insertion delay to every register and SRAM clock pin is at
+on M6 wires five tracks wide. The second copy is therefore clocked later than the first by this
+forward delay. The constraints bound it by 120 ps at SS and 85 ps at FF, and the east port budgets
+assume these bounds. From the west pin, the clock insertion delay to every register and SRAM clock pin is at
 most 350 ps and the skew at most 80 ps, at SS and at FF. The chip's clock tree balances the first
 copy's ``clk`` pin only.
 

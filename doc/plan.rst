@@ -353,6 +353,13 @@ HB1xp67 and HB2xp67 in LVT and RVT, which synthesis leaves out, are free for hol
 
 Hold is checked at FF with 8 ps uncertainty. The window SRAM inputs need about 50 ps of hold.
 
+After the tree, every wire over 90 um gets repeaters, because the resizer's own limit on this kit
+is 178 um and a west valid input then crossed 141 um of bare wire. Hold repair before routing
+keeps 25 ps of setup on the paths it delays, for the error of the estimates. On the routed and
+extracted database, the last setup and hold misses are fixed by threshold voltage alone, since
+the three flavors of a cell share their outline and pins. Setup takes faster flavors down to
+5 ps of margin, and hold takes slower ones (SLVT to LVT to RVT) wherever the cell keeps 5 ps of setup.
+
 Latency
 ~~~~~~~
 
