@@ -158,3 +158,13 @@ Open
   incremental mode. The incremental global route printed nothing in attempts 3 and 4.
 - The rerun after ``DRT-1231``, with guides put back, has not run.
 - The flow has no TT corner, so TT hold is not shown here.
+
+Found later
+-----------
+
+The threshold voltage ECO of this record had three faults, found on run fifth-pass
+(fifth-pass.rst). Its hold loop took RVT cells to LVT, which is faster, and its slack bound was in
+seconds, so it walked one endpoint; the "every slower version" above was therefore never tried.
+Its database also had no fillers, and the nets of its swapped cells lost their wires when the
+router's incremental mode was closed. The figures above are the flow's, from the session before
+it wrote the database.

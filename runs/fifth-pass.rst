@@ -2,7 +2,7 @@ Fifth routed run
 ================
 
 This run takes the fourth run's placement (RTL 4e8bc98, flow 364b9fb up to placement) through the
-tree, routing and the ECO with the flow of ac239dd, at eight threads throughout.
+tree, routing and the ECO with the flow of 29c18df, at eight threads throughout.
 
 .. image:: layout.png
    :width: 600
@@ -15,7 +15,7 @@ forward and trunk nets at twice the width. The default via VIA56 reaches 27 nm a
 centre, while a 48 nm wide wire ends 24 nm past that centre, so where the two met the shape was a
 T. Twice the width is also an even multiple of the least width, which the deck bars on M4 to M7
 (rules M6.W.3 and M7.W.3), and 0.064 um is not in the M6 width table. The long runs lie on M6
-anyway (110 to 119 um of each net at global route). The rule now widens M6 and M7 only, to 0.16 um,
+anyway (101 to 119 um of each net at global route). The rule now widens M6 and M7 only, to 0.16 um,
 five tracks, which is in the width table and an odd multiple, and keeps the default width at twice
 the spacing on M1 to M5. The wide wire ends 80 nm past a via, beyond every enclosure.
 
@@ -27,7 +27,10 @@ on this kit is 178 um. After the tree, ``repair_design`` now puts repeaters on e
 in front of the chains' fixed cells (RSZ-3006 on the first try).
 
 The ECO's hold loop took RVT cells to LVT, which is faster on this kit, so the timer rejected every
-such step. It now goes from SLVT to LVT to RVT, a step at a time.
+such step. It now goes from SLVT to LVT to RVT, a step at a time. Its slack bound was given in
+seconds to a command that takes ps, so it walked one endpoint; it now walks every endpoint within
+the hold margin, and finds each path afresh after a swap. A swap keeps 5 ps of setup, the margin
+of the setup repair, since the parasitics are extracted at this stage.
 
 Flow figures
 ------------
@@ -52,8 +55,8 @@ flow's constraints. Placement is the fourth run's.
      - 65,432
      - 0.0, 0.0
      - 0.0, 0.0
-     - 1,401 repeaters on 857 wires over 90 um; 833 chain cells at 375 east port buffers, none
-       short of either margin
+     - 1,401 buffers in 857 nets (785 wires over 90 um, 484 slew misses); 833 chain cells at 375
+       east port buffers, none short of either margin
    * - Global route and repair
      - 65,914
      - -22.3, -316.1
@@ -90,8 +93,9 @@ and 0, in 89 minutes at eight threads (the fourth run stalled at 42 from its sev
     [INFO DRT-0199]   Number of violations = 0.
     [INFO DRT-0267] cpu time = 11:02:57, elapsed time = 01:28:50, memory = 22341.00 (MB), peak = 25447.75 (MB)
 
-The kit's width rules held: the forward and trunk nets ran 100.9 to 118.6 um on M6 at global
-route, and the router drew them at 0.16 um with no marker.
+The forward and trunk nets ran 100.9 to 118.6 um on M6 at global route, and the routed database
+draws them at 0.16 um there with no marker of the router. Sign-off's routing check holds nets with
+a non-default rule to the LEF's spacing rather than to the rule's own.
 
 Threshold voltage ECO
 ---------------------
@@ -116,12 +120,12 @@ The first database that the ECO wrote failed sign-off's ``lvs`` and ``parasitics
     FAIL  parasitics   0 of 3 items passed, 586 s
             fail SS: 694 of 67009 loaded nets have no or partial parasitics (unrouted or open?): ...
 
-In that database ``dsc_data[3]`` had no wire left, while the filled database before the ECO had
-one. The ECO keeps the global router's incremental mode open around its swaps, since a swap
-outside it stopped OpenROAD in an earlier trial, and closing that mode with
-``global_route -end_incremental`` took the wires off every net of a swapped cell. The same swap
-in a plain session (``read_db``, ``swapMaster``, ``remove_fillers``, ``filler_placement``) kept
-the wire. The ECO session now only writes its swaps to a list, and ``flow/fill.tcl`` applies them
+In that database ``dsc_data[3]``, whose input buffer the ECO had swapped, had no wire left, while
+the filled database before the ECO had one. The ECO keeps the global router's incremental mode
+open around its swaps, since a swap outside it stopped OpenROAD in an earlier trial, and closed it
+with ``global_route -end_incremental`` before writing. That is the only step of the session that
+reroutes, so we take it as the cause; it was not run alone. The same swap in a plain session
+(``read_db``, ``swapMaster``, ``remove_fillers``, ``filler_placement``) kept the wire. The ECO session now only writes its swaps to a list, and ``flow/fill.tcl`` applies them
 to the filled database in a session of its own, fails if any net loses its wire, and places the
 fillers again. The same session had also placed no filler at all after ``remove_fillers``. The
 threshold voltage ECO of c33955b, in the chain since then, had both faults, and its database had
@@ -227,10 +231,16 @@ Own checks
 
 ``make checks`` on this layout: scan shift through all nine chains, clock insertion and skew at SS
 and FF, SLVT share 4.97%, outline and starting utilization 56.02%, pin edges and east tracks,
-forward delay, the reset checks and the pair timing pass. The drop by layer group fails on the VDD
-rails (0.446% against 0.25%), which stays open in ``signoff/pending``. The rails are the grid of
+forward delay, the reset check, the pair timing (worst setup +149.5 ps at SS, worst hold +70.3 ps
+at FF, both on the forward data) and the boundary arcs (0.00 ps in every class at SS, TT and FF)
+pass. The drop by layer group fails on the VDD rails (0.446% against 0.25%), which stays open in
+``signoff/pending``, so ``make signoff`` ends with ``own checks: FAIL``. The rails are the grid of
 run third-pass and were not changed in this run. Sign-off's worst VDD drop is at a clock leaf
 buffer near the east edge (219.1, 52.9 um).
+
+``make checks-faults`` ran every check on its bad input on this layout, and all 13 failed as they
+must (scan shift, clock tree, SLVT share, outline, utilization, pin edges, forward delay, the drop
+check and its tripled power, the pair timing with and without views, and the boundary arcs).
 
 Not run
 -------

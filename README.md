@@ -12,8 +12,9 @@ review), and the runs that decided something are in `runs/`.
 **Status: SIGNOFF PASS on run fifth-pass.** The RTL is frozen at 4e8bc98 and the die at 232.2 by
 116.1 um. Run fifth-pass (flow of 29c18df) routes clean and passes every check of the sign-off
 command at SS, TT and FF in both modes, with the timing ECO in the chain. Of the own checks, the
-drop by layer group is over its design share on the rails (0.25% of the 2% design budget), and
-stays open in `signoff/pending` with its figure.
+drop by layer group is over its design share on the VDD rails (0.446% against 0.25% of the 2%
+design budget), and stays open in `signoff/pending`; every other own check passes, and every one
+fails on its bad input.
 
 ## Targets and results
 
