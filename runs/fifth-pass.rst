@@ -121,15 +121,16 @@ The first database that the ECO wrote failed sign-off's ``lvs`` and ``parasitics
             fail SS: 694 of 67009 loaded nets have no or partial parasitics (unrouted or open?): ...
 
 In that database ``dsc_data[3]``, whose input buffer the ECO had swapped, had no wire left, while
-the filled database before the ECO had one. The ECO keeps the global router's incremental mode
-open around its swaps, since a swap outside it stopped OpenROAD in an earlier trial, and closed it
-with ``global_route -end_incremental`` before writing. That is the only step of the session that
+the filled database before the ECO had one. The ECO keeps the global router's incremental mode open
+around its swaps, since a swap outside it stopped OpenROAD in an earlier trial, and closed it with
+``global_route -end_incremental`` before writing. That is the only step of the session that
 reroutes, so we take it as the cause; it was not run alone. The same swap in a plain session
-(``read_db``, ``swapMaster``, ``remove_fillers``, ``filler_placement``) kept the wire. The ECO session now only writes its swaps to a list, and ``flow/fill.tcl`` applies them
-to the filled database in a session of its own, fails if any net loses its wire, and places the
-fillers again. The same session had also placed no filler at all after ``remove_fillers``. The
-threshold voltage ECO of c33955b, in the chain since then, had both faults, and its database had
-not been through sign-off before.
+(``read_db``, ``swapMaster``, ``remove_fillers``, ``filler_placement``) kept the wire. The ECO
+session now only writes its swaps to a list, and ``flow/fill.tcl`` applies them to the filled
+database in a session of its own, fails if any net loses its wire, and places the fillers again. The
+same session had also placed no filler at all after ``remove_fillers``. The threshold voltage ECO of
+c33955b, in the chain since then, had both faults, and its database had not been through sign-off
+before.
 
 Sign-off
 --------
