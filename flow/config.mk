@@ -58,6 +58,8 @@ TAP_DISTANCE     = 25
 # Power grid
 M7_STRAP_PITCH   = 5.4
 M89_STRAP_WIDTH  = 1.6
+# A rail end further than this from a stripe of its net gets an M5 strap of that net (um)
+RAIL_END_REACH   = 0.7
 
 # Scan
 SCAN_CHAINS_CLK  = 8
