@@ -447,6 +447,15 @@ keep 1% for the chip grid ahead of the macro. Sign-off feeds each rail at the en
 on the macro's edge, which assumes no bump over the macro. The drop analysis assumes 6 mW per
 256x128 macro and 4 mW per 64x256 macro.
 
+The rails meet an M5 stripe of their net every 2.7 um, so a cell between two stripes is at most
+1.35 um from each. Where the rows end, at the SRAM halos and the core edge, the stripe pattern can
+leave the last stripe of a net up to 2.8 um from the rail end, and a cell there draws through that
+whole length from one side. The grid therefore adds an M5 strap of that net near every rail end
+that is more than 0.7 um from a stripe of its net (``RAIL_END_REACH``), 16 straps on this
+floorplan. The core grid's stripes also reach one row past the SRAM halo to the south and north,
+so that the top rail of the last row below a window bank has its via stacks; on the grid before,
+that rail ran 18 um without one (``runs/rail-ends.rst``).
+
 Verification
 ------------
 

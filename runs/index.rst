@@ -186,3 +186,14 @@ figures are the ``signoff`` command's, worst over its corners.
      - 65,914
      - 9,597 cells (sign-off)
      - ``fifth-pass.rst``
+   * - rail-ends
+     - 4e8bc98 (RTL), 94a4134 (flow), placement of the same flow
+     - power grid on the placement, drop check by layer group with power spread by cell area
+     - -1.6 (flow, placement)
+     - -16.1 (flow)
+     - -63.5 at FF (not repaired)
+     - not run
+     - not run
+     - 57,123
+     - not run
+     - ``rail-ends.rst``
