@@ -160,10 +160,12 @@ $(OUT)/eco.odb: $(OUT)/stamps/eco
 # is not in the chain: its detailed route reached 18 GB at four threads and was stopped
 # (runs/eco-trial.rst).
 $(OUT)/stamps/eco_route: $(if $(wildcard $(OUT)/stamps/fill)$(if $(wildcard $(OUT)/filled.odb),,missing),$(OUT)/filled.odb) FORCE
-	$(call stamp,$(OUT)/filled.odb flow/eco_route.tcl $(REPAIR_SCRIPTS),$(ECO_VARS))
+	$(call stamp,$(OUT)/filled.odb flow/eco_route.tcl flow/fill.tcl $(REPAIR_SCRIPTS),$(ECO_VARS))
 
 $(OUT)/eco_route.odb: $(OUT)/stamps/eco_route
 	$(call openroad,eco_route,flow/eco_route.tcl)
+	FILL_INPUT=$(OUT)/eco_route_unfilled.odb FILL_SWAPS= FILL_OUTPUT=$@ \
+	  $(call openroad,eco_route_fill,flow/fill.tcl)
 
 $(OUT)/stamps/final: $(OUT)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$< flow/final.tcl $(REPAIR_SCRIPTS),$(FINAL_VARS))

@@ -224,11 +224,12 @@ if {$violations > 0} {
   error "$violations router violations are left, see $out/eco_route_drc.rpt"
 }
 
-filler_placement $::env(FILL_CELLS)
+# Fillers go in again in a session of their own (flow/fill.tcl), since filler_placement after
+# remove_fillers in one session placed none on the threshold voltage ECO (runs/fifth-pass.rst)
 global_connect
 check_placement -verbose
 check_supplies
-write_db $out/eco_route.odb
+write_db $out/eco_route_unfilled.odb
 
 # Figures after the ECO, on fresh parasitics
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -97,7 +97,7 @@ sign-off verdict. Only SIGNOFF PASS is signed off; the own checks never change i
 | `make place` | synthesis, floorplan, power grid, scan, global placement, chain stitching, placement repair |
 | `make cts cts_repair global_route detail_route fill eco final` | clock tree, repair, routing, fill, the timing ECO, final database, DEF, netlist, SPEF and GDS |
 | `make eco` | timing ECO on the routed database by threshold voltage alone, which moves no wire; the swaps are applied, and the fillers placed again, by `flow/fill.tcl` in a session of its own (`FINAL_SOURCE=filled` leaves the ECO out) |
-| `make eco_route` | timing ECO with new cells and a detailed route of the changed nets; not in the chain, since its detailed route passed 18 GB at four threads on the third routed database and was stopped (runs/eco-trial.rst). It still removes and places fillers in one session, where the threshold voltage ECO placed none (runs/fifth-pass.rst) |
+| `make eco_route` | timing ECO with new cells and a detailed route of the changed nets; not in the chain, since its detailed route passed 18 GB at four threads on the third routed database and was stopped (runs/eco-trial.rst). Its fillers now go in by `flow/fill.tcl` in a session of their own, as for `make eco`; that change has not run |
 | `make views` | the hand-off set under `build/smvd/views/`: GDS, abstract LEF, Liberty at SS, TT and FF (each with an early file for min paths), netlist, SPEF and the SDC of both modes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks of targets that `signoff` does not measure (`checks/`), among them the boundary arcs of the views against flat timing and two abutted copies on the views |
