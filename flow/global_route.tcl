@@ -35,15 +35,16 @@ global_route -congestion_iterations 100 -congestion_report_file $out/congestion_
 
 # Hold once more on the routes that the detailed route will follow. The second route moved hold
 # at FF by up to 12 ps (east_cfg_addr[2], from over 3.6 ps after the repair to -8.1 ps, run
-# sixth-pass), and nothing repaired it after that. The new hold cells get their routes in a third
-# global route. The margin is the first repair's: 12 ps put 1,744 hold cells in and cost 56 ps
-# of setup at SS on the third route (runs/sixth-pass.rst).
+# sixth-pass), and nothing repaired it after that. Only the nets that this repair changes are
+# routed again, incrementally: a third whole route moved the clock routes once more, to 65 ps of
+# skew at SS and hold at FF of -17.1 ps (runs/sixth-pass.rst).
 estimate_parasitics -global_routing
 read_constraints_again {estimate_parasitics -global_routing}
+global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS)
 detailed_placement
 check_placement -verbose
-global_route -congestion_iterations 100 -congestion_report_file $out/congestion_hold.rpt -verbose
+global_route -end_incremental -congestion_report_file $out/congestion_hold.rpt
 
 # ASAP7 has no antenna rules, so this reports nothing to repair
 check_antennas
