@@ -197,3 +197,14 @@ figures are the ``signoff`` command's, worst over its corners.
      - 57,123
      - not run
      - ``rail-ends.rst``
+   * - sixth-pass
+     - 4e8bc98 (RTL), 94a4134 (flow), clean checkout
+     - routed, filled, threshold voltage ECO, GDS, sign-off, hand-off views
+     - +5.7 (sign-off, ``shift``); +9.2 in ``func``
+     - 0.0 (sign-off)
+     - -11.9 at FF (sign-off, ``east_cfg_addr[2]``)
+     - none
+     - 0 (router); sign-off drc and lvs pass
+     - 66,048
+     - 9,608 cells (sign-off)
+     - ``sixth-pass.rst``
