@@ -160,10 +160,18 @@ fault-ir-layers:
 	$(call expect_fail,ir_layers,$(CHECK_ENV) CHECK_OUT=$(FAULTS)/ir TT_LIBS="$(TT_LIBS)" SIGNOFF_POWER=$(SIGNOFF_POWER) \
 	  SIGNOFF_CONFIG=$(SIGNOFF) IR_UPPER_LIMIT=$(call figure_less_one,$(FAULTS)/ir_layers_good.log,ir_upper_VDD,0.001) \
 	  $(CHECK_TCL) checks/ir_layers.tcl,^CHECK ir_upper_VDD [0-9.]+ [0-9.]+ FAIL$$)
-	SIGNOFF_POWER=$(SIGNOFF_POWER) FAULT_POWER=$(FAULTS)/tripled_power.tsv $(CHECK_TCL) checks/faults/tripled_power.tcl \
-	  > $(FAULTS)/tripled_power.log 2>&1
+	# Three times the power: on the grid with straps at the rail ends the total stays under 2%
+	# (1.785% on run seventh-pass) and the rails' share fails, so any group's failure is expected
+	SIGNOFF_POWER=$(SIGNOFF_POWER) FAULT_POWER=$(FAULTS)/tripled_power.tsv FAULT_FACTOR=3 \
+	  $(CHECK_TCL) checks/faults/scaled_power.tcl > $(FAULTS)/tripled_power.log 2>&1
 	$(call expect_fail,ir_layers_power,$(CHECK_ENV) CHECK_OUT=$(FAULTS)/ir_power TT_LIBS="$(TT_LIBS)" \
 	  SIGNOFF_POWER=$(FAULTS)/tripled_power.tsv SIGNOFF_CONFIG=$(SIGNOFF) \
+	  $(CHECK_TCL) checks/ir_layers.tcl,^CHECK ir_[a-z]+_VDD [0-9.]+ [0-9.]+ FAIL$$)
+	# Five times the power takes the total over the 2% design budget
+	SIGNOFF_POWER=$(SIGNOFF_POWER) FAULT_POWER=$(FAULTS)/fivefold_power.tsv FAULT_FACTOR=5 \
+	  $(CHECK_TCL) checks/faults/scaled_power.tcl > $(FAULTS)/fivefold_power.log 2>&1
+	$(call expect_fail,ir_layers_total,$(CHECK_ENV) CHECK_OUT=$(FAULTS)/ir_total TT_LIBS="$(TT_LIBS)" \
+	  SIGNOFF_POWER=$(FAULTS)/fivefold_power.tsv SIGNOFF_CONFIG=$(SIGNOFF) \
 	  $(CHECK_TCL) checks/ir_layers.tcl,^CHECK ir_total_VDD [0-9.]+ 2\.000 FAIL$$)
 
 fault-pair-timing: $(PAIR_VIEWS)/smvd_ss.lib $(PAIR_VIEWS)/smvd.lef

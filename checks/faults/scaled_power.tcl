@@ -1,4 +1,8 @@
-# Sign-off power of every instance tripled
+# Sign-off power of every instance times FAULT_FACTOR
+set factor $::env(FAULT_FACTOR)
+if {![string is double -strict $factor] || $factor <= 1} {
+  error "FAULT_FACTOR must be a number over 1, not '$factor'"
+}
 set input [open $::env(SIGNOFF_POWER)]
 set output [open $::env(FAULT_POWER) w]
 puts $output [gets $input]
@@ -9,11 +13,11 @@ while {[gets $input line] >= 0} {
   if {[llength $watts] != 4} {
     error "unparsed line of $::env(SIGNOFF_POWER): $line"
   }
-  set tripled {}
+  set scaled {}
   foreach value $watts {
-    lappend tripled [expr {3.0 * $value}]
+    lappend scaled [expr {$factor * $value}]
   }
-  puts $output [join [concat [lrange $fields 0 1] $tripled] "\t"]
+  puts $output [join [concat [lrange $fields 0 1] $scaled] "\t"]
 }
 close $input
 close $output
