@@ -25,7 +25,7 @@ First review
      - Clocks, resets, ``chain_pos`` and the register port are forwarded to east pins on the track
        and layer of their west pins.
      - floorplan check (``make check-floorplan``); pin edge check; pair bench (``tb/run_icarus.sh``);
-       pair timing on the hand-off views (``make check-pair-timing``, run fifth-pass)
+       pair timing on the hand-off views (``make check-pair-timing``, run seventh-pass)
    * - R2
      - A copy-select register crossing on a toggle loses its value after a reset of either side and
        opens the ports before it arrives.
@@ -78,14 +78,15 @@ First review
      - East data outputs must hold until the forward delay plus 30 ps after the mean clock at FF;
        the west readies are held to 400 ps, so the east ready inputs get 400 ps plus the forward
        delay (at least 550 ps), and the register inputs 2400 ps plus the forward delay.
-     - ``constraints/func.sdc``; each copy's sign-off at SS, TT and FF (run fifth-pass); pair
-       timing on the hand-off views at SS and FF (run fifth-pass); see C1 for the bounds now in use
+     - ``constraints/func.sdc``; each copy's sign-off at SS, TT and FF (run seventh-pass); pair
+       timing on the hand-off views at SS and FF (run seventh-pass); see C1 for the bounds now in use
    * - R10
      - The drop budget spent the whole 3% inside the macro.
      - minor
      - Designed to 2% by layer group, the 3% limit stands.
      - ``ir`` at sign-off (3% per rail) and the drop check by layer group (``checks/ir_layers.tcl``),
-       both on run fifth-pass
+       both on run seventh-pass (0.79% and 0.78% at sign-off; by layer group every group within its
+       share, the rails 0.089% and 0.118% against 0.25%, ``runs/rail-ends.rst``)
    * - R11
      - The region table gave a bank less than its width and the east strip less than 14 um.
      - minor
@@ -210,5 +211,5 @@ with the run that showed the failing case.
        delay by 120 ps at SS and 85 ps at FF. The east outputs hold until 115 ps at FF, and the east
        ready inputs get 550 ps.
      - forward delay check at SS and FF with its fault input (``make check-forward-delay``):
-       106.6 ps and 75.7 ps extracted on run fifth-pass; that run's sign-off at SS, TT and FF, and
+       107.3 ps and 76.4 ps extracted on run seventh-pass; that run's sign-off at SS, TT and FF, and
        pair timing on its hand-off views

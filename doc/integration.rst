@@ -6,8 +6,8 @@ west edge of the first copy of each pair. The second copy is placed directly eas
 every west input from the first copy's east pins by abutment, with no routing between the two.
 Each copy returns its results on its north edge and has separate scan ports on its south edge.
 The interface specification gives the ports and their behaviour, and the plan derives the
-floorplan, clocks and budgets. Every measured figure below is from run fifth-pass (RTL 4e8bc98,
-flow 29c18df), the layout of release 1.0, extracted or from its sign-off.
+floorplan, clocks and budgets. Every measured figure below is from run seventh-pass (RTL 4e8bc98,
+flow a5de6b6), the layout of release 1.1, extracted or from its sign-off.
 
 Placement
 ---------
@@ -78,7 +78,7 @@ assume these bounds. From the west pin, the clock insertion delay to every regis
 most 350 ps and the skew at most 80 ps, at SS and at FF. The chip's clock tree balances the first
 copy's ``clk`` pin only.
 
-.. list-table:: Clock figures, extracted (own checks on run fifth-pass)
+.. list-table:: Clock figures, extracted (own checks on run seventh-pass)
    :header-rows: 1
 
    * - Figure
@@ -86,31 +86,31 @@ copy's ``clk`` pin only.
      - FF
      - Bound
    * - Forward delay, ``clk`` to ``east_clk``
-     - 106.6 ps
-     - 75.7 ps
+     - 107.3 ps
+     - 76.4 ps
      - 120 ps at SS, 85 ps at FF
    * - Forward delay, ``cfg_clk`` to ``east_cfg_clk``
-     - 107.7 ps
-     - 76.7 ps
+     - 109.2 ps
+     - 78.4 ps
      - 120 ps at SS, 85 ps at FF
    * - ``clk`` insertion, latest
-     - 309.5 ps
-     - 206.8 ps
+     - 291.5 ps
+     - 193.3 ps
      - 350 ps
    * - ``clk`` skew
-     - 67.5 ps
-     - 48.8 ps
+     - 46.5 ps
+     - 35.6 ps
      - 80 ps
    * - ``cfg_clk`` insertion, latest
-     - 211.7 ps
-     - 144.0 ps
+     - 198.5 ps
+     - 132.8 ps
      - 350 ps
    * - ``cfg_clk`` skew
-     - 32.3 ps
-     - 21.4 ps
+     - 29.2 ps
+     - 18.7 ps
      - 80 ps
 
-The forward delays are for the rising edge. The falling edge takes 114.9 ps at SS and 81.0 ps at
+The forward delays are for the rising edge. The falling edge takes 115.8 ps at SS and 82.0 ps at
 FF on ``clk``.
 
 The reset pins may assert at any time, and each copy synchronizes them for assertion and release.
@@ -140,11 +140,11 @@ to those strap ends within 1% at the macro's current. Bumps or feeds through M8 
 can only lower the macro's drop. The analysis takes 6 mW for each 256x128 SRAM and 4 mW for the
 64x256.
 
-Sign-off gives a static drop of 0.96% on VDD and 0.89% on VSS (estimate), and a power of 71.96 mW
-at TT on the bench workload (estimate). The drop check by layer group reads 0.931% on VDD and
-0.859% on VSS in all, within the macro's 2%, but the VDD rails alone take 0.446%, over their
-0.25% share, so the split between the layer groups is not met. Both rest on the SRAMs'
-typical-only views. The Liberty views carry no power data, so the chip takes the macro's power
+Sign-off gives a static drop of 0.79% on VDD and 0.78% on VSS (estimate), and a power of 71.93 mW
+at TT on the bench workload (estimate). The drop check by layer group reads 0.768% on VDD and
+0.752% on VSS in all, within the macro's 2%, and every group within its share: M9 to M7 0.141%
+and 0.144%, M6 to M4 0.033% and 0.031%, the rails 0.089% and 0.118%, the SRAM pins 0.751% and
+0.739%. Both rest on the SRAMs' typical-only views. The Liberty views carry no power data, so the chip takes the macro's power
 from this figure.
 
 Timing budgets
@@ -218,7 +218,7 @@ Checks of the views
 The boundary arc check (``checks/boundary_arcs.tcl``, ``make check-boundary-arcs``) times the
 netlist with the SPEF at SS, TT and FF and one instance of each corner's views, with the same
 procedures that write the views. It fails when any arc differs by more than 5 ps or a port has no
-arc. On the views of run fifth-pass the worst difference is 0.00 ps in every arc class at SS, TT
+arc. On the views of run seventh-pass the worst difference is 0.00 ps in every arc class at SS, TT
 and FF, with no port left without an arc. The check runs only at the constraints' output loads and
 with no input slew, so it shows that the views reproduce the netlist timing under those conditions
 and at no other load or slew.
@@ -228,11 +228,11 @@ on the hand-off Liberty views and abstract and times them at SS and FF. Each eas
 its west twin on the same layer and track in the abstract, so the copies connect pin to pin with
 no wire. It judges setup and hold on every group that crosses the abutment (forward data, readies,
 register requests and acknowledges), checks the forwarded clocks against the forward bounds and
-times the fed-through resets and strap. On the views of run fifth-pass the worst setup slack over
-the judged groups is +149.5 ps at SS and +488.0 ps at FF, and the worst hold slack +178.5 ps at SS
-and +70.3 ps at FF, all on the forward data. The forwarded clocks reach the second copy 95.2 ps
-(SS) and 71.6 ps (FF) after the first copy's clock pin on the views' arcs, which are taken at the
-abutted pin's load and with no input slew, against 106.6 ps and 75.7 ps in the flat forward delay
+times the fed-through resets and strap. On the views of run seventh-pass the worst setup slack over
+the judged groups is +192.1 ps at SS and +508.1 ps at FF, and the worst hold slack +175.7 ps at SS
+and +63.7 ps at FF, all on the forward data. The forwarded clocks reach the second copy 95.9 ps
+(SS) and 72.4 ps (FF) after the first copy's clock pin on the views' arcs, which are taken at the
+abutted pin's load and with no input slew, against 107.3 ps and 76.4 ps in the flat forward delay
 check.
 
 Scan and test

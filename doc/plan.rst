@@ -355,7 +355,11 @@ Hold is checked at FF with 8 ps uncertainty. The window SRAM inputs need about 5
 
 After the tree, every wire over 90 um gets repeaters, because the resizer's own limit on this kit
 is 178 um and a west valid input then crossed 141 um of bare wire. Hold repair before routing
-keeps 25 ps of setup on the paths it delays, for the error of the estimates. On the routed and
+keeps 25 ps of setup on the paths it delays, for the error of the estimates. At global route,
+setup, slew and hold are repaired and the design is routed again as a whole; hold is then
+repaired once more on that route, and only the nets it changes are routed again, incrementally,
+since a third whole route moved the clock routes and undid the repair (``runs/sixth-pass.rst``).
+On the routed and
 extracted database, the last setup and hold misses are fixed by threshold voltage alone, since
 the three flavors of a cell share their outline and pins. Setup takes faster flavors down to
 5 ps of margin, and hold takes slower ones (SLVT to LVT to RVT) wherever the cell keeps 5 ps of setup.

@@ -208,3 +208,14 @@ figures are the ``signoff`` command's, worst over its corners.
      - 66,048
      - 9,608 cells (sign-off)
      - ``sixth-pass.rst``
+   * - seventh-pass
+     - 4e8bc98 (RTL), a5de6b6 (flow), clean checkout
+     - routed, filled, threshold voltage ECO, GDS, sign-off, hand-off views, own checks
+     - +3.9 (sign-off, ``shift``); +7.5 in ``func``
+     - 0.0 (sign-off)
+     - +0.9 at FF (sign-off)
+     - none
+     - 0 (router); sign-off drc and lvs pass
+     - 66,161
+     - 9,616 cells (sign-off)
+     - ``seventh-pass.rst``
