@@ -284,9 +284,10 @@ requires, and a wire that wide ends beyond the enclosure of every via, as the re
 on M2 to M7 requires. Twice the width on every layer broke both rules and stalled the fourth
 routed run's detailed route. Below M6 the wires keep the default width at twice the spacing.
 Five repeaters on plain wires gave 158.6 ps at SS and 112.1 ps at FF on the third routed run. The
-three-stage chain reads 106.6 ps at SS and 75.7 ps at FF on the rising edge, extracted, on the fifth routed run
-(100.1 ps and 64.1 ps at global route). The constraints bound d by 120 ps at SS and 85 ps at FF,
-which leaves 13.4 ps (11%) and 9.3 ps (11%) to the extracted figures, and
+three-stage chain reads 107.3 ps at SS and 76.4 ps at FF on the rising edge, extracted, on the
+seventh routed run (101.5 ps and 65.4 ps at global route; 106.6 ps and 75.7 ps on the fifth). The
+constraints bound d by 120 ps at SS and 85 ps at FF, which leaves 12.7 ps (11%) and 8.6 ps (10%)
+to the extracted figures, and
 ``checks/forward_delay.tcl`` holds the extracted layout to both bounds.
 
 Each reset is synchronized for assertion and release by two flip-flops (``smvd_reset_sync``) and
