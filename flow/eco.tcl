@@ -125,8 +125,22 @@ foreach end_pin $ends {
 puts "eco: $swapped cells made slower for hold, [llength $unfixed] hold endpoints left negative"
 
 # Figures after the ECO
+# The swaps, and the ones put back, leave the timer's running worst slack and TNS stale. On run
+# seventh-pass they read -1176.4 ps at SS, on scan_en paths timed as if their multicycle were gone,
+# while every path group met. A full update gives the true figures, and the worst slacks are
+# written as they are, since report_figures keeps only a miss.
+sta::delays_invalid
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_figures $out/eco.rpt
+set report [open $out/eco.rpt a]
+foreach corner {ss ff} {
+  foreach {check min_max} {setup max hold min} {
+    set line "${check}_worst_${corner}_ps [format %.1f [sta::worst_slack -corner $corner -$min_max]]"
+    puts $report $line
+    puts $line
+  }
+}
+close $report
 report_checks -corner ss -path_delay max -group_path_count 5 -format end
 report_checks -corner ff -path_delay min -group_path_count 5 -format end
 
