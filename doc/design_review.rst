@@ -213,3 +213,65 @@ with the run that showed the failing case.
      - forward delay check at SS and FF with its fault input (``make check-forward-delay``):
        107.3 ps and 76.4 ps extracted on run seventh-pass; that run's sign-off at SS, TT and FF, and
        pair timing on its hand-off views
+
+Version 2
+---------
+
+Before the version 2 patch was written, a reviewer who had no part in the change got the
+requirements, the interface with its version 2 text and the change, and looked for faults at the
+limits of the new bit and at the crossing of the status handshake. Each fault was fixed in the
+interface. None needed a change of the RTL, since the status word is already kept out of the core
+reset and the rest concern handshakes that version 1 has too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The interface tied the internal clear to no edge the host can see, so a conflict kept near
+       a clear could read either way. A host that writes ``CONTROL``, polls until bit 0 reads 0 and
+       then reads ``STATUS`` could still get the ``conflict`` of before the clear, with nothing
+       kept since.
+     - serious
+     - Registers gives the window of the clear (after the write completes, before the first read
+       that returns bit 0 as 0), either outcome inside it, and up to 16 ``cfg_clk`` cycles of old
+       samples after bit 0 first reads 0.
+     - bench run ``conflict``: a clear, and a conflict after the first read of bit 0 as 0
+   * - V2
+     - A clear still requested at a core reset is done again after the reset's 15 idle cycles. A
+       conflict, a malformed job or a result in those cycles is wiped, against the text's "changes
+       nothing".
+     - minor
+     - Core reset alone bounds the repeat to the first 20 ``clk`` cycles after the core leaves
+       reset and tells the host to wait for ``CONTROL`` bit 0 to read 0 before it sends traffic.
+     - bench run ``conflict_reset``: a clear requested across a core reset
+   * - V3
+     - After a register-port reset, ``STATUS`` read 0 in a sticky bit that the core still held,
+       against the age bound of 16 cycles. After a core reset the text gave no cycle from which
+       the reset values must be read.
+     - minor
+     - The age bound holds outside the resets. Each reset's paragraph gives the window of old or
+       zero reads and the bound after which a read returns a sample taken after the reset.
+     - bench run ``conflict_reset``: reads in the first cycles after each reset and after its bound
+   * - V4
+     - The one-line definition of the change ("a job that its descriptor store holds") and the
+       interface disagreed on a beat kept while the job's descriptor arrives, which the write
+       fence covers, and on a malformed job.
+     - minor
+     - The interface is the specification. A job uses its slots from the edge after its last
+       descriptor beat until its result is transferred, stays in the store for that time, and a
+       malformed job uses none, so a host never sees a conflict for a load the fence covers.
+     - bench run ``conflict``: a beat at each edge of the Slot reuse table
+   * - V5
+     - A core reset that cleared the status word while its acknowledge was in flight could give a
+       read that mixes old and new bits.
+     - minor
+     - None in the RTL: the word is not reset and is loaded only when the core raises its
+       acknowledge. The interface now says so.
+     - ``crossings`` at sign-off (qualified ``u_regs.hold``); bench ``core_reset``, whose
+       zero-delay runs cannot create the acknowledge in flight (plan, Verification)

@@ -353,6 +353,37 @@ reads whatever each word holds at the cycle it is read, and its cost and index a
 but the result is returned with its tag. The host reloads a slot only after the results of every job that uses it, or accepts an
 unspecified result.
 
+From version 2 on, ``STATUS.conflict`` records a break of this rule. A job uses its ``win_slot``
+and its ``org_slot`` at every edge after the one at which its last descriptor beat is accepted, up
+to but not including the edge at which its result is transferred, and it stays in the descriptor
+store for all that time. A malformed job reads nothing
+and uses no slot, and a descriptor dropped on overflow is never a job. The bit is set at an edge at
+which this copy keeps a window beat whose ``win_addr[7:6]`` equals the ``win_slot`` of a job in use
+at that edge, or an original beat whose ``org_addr[5:4]`` equals the ``org_slot`` of such a job.
+Window beats of both lists and both banks count alike. The outcome where two events meet on one
+edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Beat kept at the same edge as
+     - ``conflict``
+   * - any beat of the job's descriptor, the last one included (the write fence waits for it)
+     - not set by this job
+   * - the transfer of the job's result or error result
+     - not set by this job
+   * - the internal clear of ``overflow``, ``malformed`` and ``conflict``
+     - set; the set wins, as for the other sticky bits
+   * - the edge at which a core reset clears the ready outputs
+     - set, and cleared at the next edge with the rest of the core
+
+A beat that this copy does not keep (``*_inst`` differs from ``chain_pos``) never sets its bit.
+The neighbour judges it against its own jobs at the edge at which it keeps the beat. A host that
+loads a slot while the descriptor of the job that reads it is still arriving therefore sees no
+conflict from that job. One that reloads a slot while an earlier job that names it waits or runs
+sees one, even when that job has not read the slot yet.
+
 Credits
 ~~~~~~~
 
@@ -405,12 +436,12 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - [7:0] L, [15:8] version 1, [31:16] 0x534D
+     - [7:0] L, [15:8] version, 2 (1 before the slot-conflict bit), [31:16] 0x534D
    * - 0x01
      - ``STATUS``
      - RO
      - [0] ``chain_pos``, [1] ``busy`` (the store holds a job, from its first kept beat, or a result is pending), [2] ``overflow``
-       (sticky), [3] ``malformed`` (sticky), others 0
+       (sticky), [3] ``malformed`` (sticky), [4] ``conflict`` (sticky, version 2, see Slot reuse), others 0
    * - 0x02
      - ``JOBS``
      - RO
@@ -418,7 +449,7 @@ Registers
    * - 0x03
      - ``CONTROL``
      - RW
-     - writing 1 to bit 0 clears ``overflow``, ``malformed`` and ``JOBS`` in the core; bit 0 reads
+     - writing 1 to bit 0 clears ``overflow``, ``malformed``, ``conflict`` and ``JOBS`` in the core; bit 0 reads
        1 until the clear has been done; bits 31:1 read 0
    * - 0x04
      - ``SCRATCH``
@@ -429,9 +460,25 @@ Registers
      - RO
      - read 0, writes ignored
 
-``STATUS`` bits 3:1 and ``JOBS`` are sampled from the core by a four-phase handshake that repeats
-continuously, so a read returns a value at most 16 ``cfg_clk`` cycles old. ``ID``, ``STATUS[0]`` and
+``STATUS`` bits 4:1 and ``JOBS`` are sampled from the core by a four-phase handshake that repeats
+continuously, so a read returns a value at most 16 ``cfg_clk`` cycles old. That bound holds
+outside the two resets, whose reads are given under Resets. ``ID``, ``STATUS[0]`` and
 ``SCRATCH`` are exact. No register steers the datapath.
+
+The clear is done in the core at one ``clk`` edge after the edge that completes the ``CONTROL``
+write and before the edge that completes the first read that returns ``CONTROL`` bit 0 as 0. A
+sticky bit set before the write completes is cleared, and one set after that read completes
+stays set. For one set in between, either outcome is allowed. The status samples and the clear
+travel by separate handshakes, so a ``STATUS`` or ``JOBS`` read can still return a sample from
+before the clear for up to 16 ``cfg_clk`` cycles after ``CONTROL`` bit 0 first reads 0. Every
+read that completes later returns a sample taken after the clear.
+
+Versions
+~~~~~~~~
+
+Version 1 is the first release. Version 2 adds ``STATUS.conflict``, its clear by ``CONTROL`` bit 0
+and its core reset, and reads 2 in ``ID[15:8]``. Every other port, register, result, throughput
+and latency is the same in both, and a version 1 macro reads ``STATUS[4]`` as 0.
 
 Resets
 ------
@@ -453,17 +500,24 @@ Core reset alone (``rst_n``)
   was stored. Words already written to the window and original buffers are kept, and beats still in
   a queue are lost, so the host reloads any slot it was loading. ``res_valid``, ``win_ready``,
   ``org_ready``, ``dsc_ready`` and the east valids are low during reset. The register port keeps
-  working, and ``STATUS`` and ``JOBS`` read their last sampled values until the core answers again.
+  working. From the assertion of ``rst_n`` until 16 ``cfg_clk`` cycles after the core leaves reset,
+  ``STATUS`` and ``JOBS`` read their last sampled values, which may date from before the reset, and
+  every read that completes later returns a sample taken after it. The word that the core holds
+  for the handshake is not reset, so a sample in flight at the reset arrives whole, with the
+  values from before the reset.
   The core side of the status handshake stays idle for 15 ``clk`` cycles after its reset ends, so
   that an acknowledge still in flight from before the reset is never taken as the answer to a new
   request. With ``cfg_clk`` at a quarter of ``clk`` and the four-cycle minimum pulse, that covers
-  every handshake signal in the synchronizers. A clear that was requested before a core reset may be
-  done again after it, which changes nothing since the reset also cleared the bits.
+  every handshake signal in the synchronizers. A clear that is still requested at a core reset
+  (``CONTROL`` bit 0 reads 1) may be done again at an edge within the first 20 ``clk`` cycles after the core
+  leaves reset. It then also clears what was set in those cycles, so a host that needs the sticky
+  bits and ``JOBS`` of that time waits for ``CONTROL`` bit 0 to read 0 before it sends traffic.
 
 Register-port reset alone (``cfg_rst_n``)
   Returns ``SCRATCH`` to 0, abandons an access in progress (no acknowledge is given for it), drops
   ``east_cfg_req`` and clears the sampled status, which is sampled again within 16 ``cfg_clk``
-  cycles of release. The core is not affected. A clear requested before the reset is done at most
+  cycles of release. Until that sample arrives, ``STATUS`` bits 4:1 and ``JOBS`` read 0, so a 0 in
+  a sticky bit then does not show that the bit is clear. The core is not affected. A clear requested before the reset is done at most
   once. A request held high across the release is taken at the first edge after the logic leaves
   reset, and completes at the next edge as any local access.
 
