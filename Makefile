@@ -4,6 +4,7 @@ include flow/config.mk
 
 DESIGN_JSON ?= design.json
 OUT         ?= build/smvd
+ECO_OUT     ?= build/smvd_eco
 FLOW_SDC    ?= constraints/func.sdc
 SIGNOFF     ?= signoff/smvd.toml
 
@@ -20,7 +21,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_
 # OpenROAD writes each stage's log under logs/, and the console shows its end only on failure
 openroad = openroad -no_init -exit -log $(OUT)/logs/$(1).log $(2) > /dev/null || { tail -40 $(OUT)/logs/$(1).log; exit 1; }
 
-.PHONY: all synth floorplan pdn scan global_place stitch place picture ci check-floorplan check-floorplan-fault power-sources ci-function ci-flow clean signoff FORCE
+.PHONY: all synth floorplan pdn scan global_place stitch place picture ci ci-eco-function check-floorplan check-floorplan-fault power-sources ci-function ci-flow clean signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -117,33 +118,67 @@ picture: runs/placement.png
 runs/placement.png: $(OUT)/placed.odb
 	klayout -zz -r flow/picture.py -rd def_file=$(OUT)/placed.def -rd png_file=$@ -rd width=1600
 
-# CI: the function checks and the flow to placement run side by side
+# CI: the function checks of both designs and the flow to placement run side by side
 ci:
-	$(MAKE) -j2 --output-sync=target ci-function ci-flow
+	$(MAKE) -j3 --output-sync=target ci-function ci-eco-function ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff-ci
+
+ci-eco-function:
+	$(MAKE) --no-print-directory eco-source
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff-ci-eco
 
 ci-flow:
 	$(MAKE) place
 	signoff run $(SIGNOFF) --early $(OUT)/placed.odb -j 4 --out build/signoff-ci-early
 	$(MAKE) check-floorplan check-floorplan-fault
 
-# Sign-off: the macro to GDS and its hand-off views, the complete sign-off run (recorded in
-# runs/signoff.csv), then the own checks and their seen-to-fail inputs. The verdict is the sign-off command's last line; the
-# own checks are reported beside it and never change it.
-SIGNOFF_OUT ?= build/signoff/smvd
+# Sign-off of both designs: the base release and its functional ECO (flow/eco.mk). Once the base
+# is routed, the two go side by side at pinned thread counts: the base's views, sign-off run and
+# own checks with their seen-to-fail inputs, and the ECO's stages, views, sign-off run and own
+# checks. The ECO's sign-off run waits for the base's, since both record into runs/signoff.csv.
+# The verdicts are the sign-off command's last lines; the own checks are reported beside them and
+# never change them.
+SIGNOFF_OUT     ?= build/signoff/smvd
+SIGNOFF_THREADS ?= 4
+CHECK_JOBS      ?= 3
+ECO_CHECK_VARS   = OUT=$(ECO_OUT) CHECK_OUT=$(ECO_CHECK_OUT) SIGNOFF=$(ECO_SIGNOFF) \
+  SIGNOFF_POWER=$(ECO_SIGNOFF_OUT)/power/instances.tsv FLOORPLAN_DB=$(OUT)/floorplan.odb \
+  ICARUS_SCRIPT=$(ECO_SRC)/tb/run_icarus.sh XCHECK_LOG=$(ECO_SRC)/build/tb/icarus/smvd_xcheck_tb.log
 
-signoff: $(OUT)/final.gds runs/layout.png views
-	@status=0; signoff run $(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) --record > $(OUT)/logs/signoff.log 2>&1 || status=$$?; \
-	grep -E '^(FAIL|OPEN|ERROR)|^SIGNOFF' $(OUT)/logs/signoff.log; \
-	checks=0; $(MAKE) -k --no-print-directory checks checks-faults || checks=$$?; \
-	echo "own checks: $$( [ $$checks -eq 0 ] && echo pass || echo FAIL )"; \
-	tail -1 $(OUT)/logs/signoff.log; \
-	[ $$status -eq 0 ] && [ $$checks -eq 0 ]
+signoff: $(OUT)/final.gds
+	@$(MAKE) --no-print-directory -k -j2 $(OUT)/checks.status $(ECO_OUT)/checks.status; \
+	status=0; \
+	for design in $(OUT) $(ECO_OUT); do \
+	  echo "$$design:"; \
+	  grep -E '^(FAIL|OPEN|ERROR)' $$design/logs/signoff.log; \
+	  echo "own checks: $$( [ "$$(cat $$design/checks.status)" = 0 ] && echo pass || echo FAIL )"; \
+	  tail -1 $$design/logs/signoff.log; \
+	  [ "$$(cat $$design/signoff.status)" = 0 ] && [ "$$(cat $$design/checks.status)" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+$(OUT)/signoff.status: $(OUT)/final.gds runs/layout.png views FORCE
+	@status=0; signoff run $(SIGNOFF) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) --record > $(OUT)/logs/signoff.log 2>&1 \
+	  || status=$$?; echo $$status > $@
+
+$(OUT)/checks.status: $(OUT)/signoff.status FORCE
+	@status=0; $(MAKE) --no-print-directory -k -j$(CHECK_JOBS) checks checks-faults > $(OUT)/logs/checks.log 2>&1 \
+	  || status=$$?; echo $$status > $@
+
+$(ECO_OUT)/signoff.status: $(OUT)/signoff.status $(ECO_OUT)/final.gds runs/layout-eco.png eco-views FORCE
+	@status=0; signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) --record \
+	  > $(ECO_OUT)/logs/signoff.log 2>&1 || status=$$?; echo $$status > $@
+
+# The seen-to-fail inputs test the checks themselves, so they run on the base alone
+$(ECO_OUT)/checks.status: $(ECO_OUT)/signoff.status FORCE
+	@status=0; $(MAKE) --no-print-directory -k -j$(CHECK_JOBS) checks $(ECO_CHECK_VARS) > $(ECO_OUT)/logs/checks.log 2>&1 \
+	  || status=$$?; echo $$status > $@
 
 clean:
 	rm -rf $(OUT)
 include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/eco.mk

@@ -461,6 +461,80 @@ floorplan. The core grid's stripes also reach one row past the SRAM halo to the 
 so that the top rail of the last row below a window bank has its via stacks; on the grid before,
 that rail ran 18 um without one (``runs/rail-ends.rst``).
 
+Functional ECO
+--------------
+
+Version 2 (``STATUS.conflict`` and ``ID`` version 2, interface Slot reuse and Versions) is made as
+an ECO on the final database of release 1.1, so that its placement, tree, routing and closure stand.
+The RTL and the flow that build release 1.1 are left as they are, and ``make`` still rebuilds it
+exactly. The change is held in ``eco/`` as patches to the RTL, the bench and the design description,
+which ``flow/eco.mk`` applies to a copy under ``build/smvd_eco/src``.
+
+The ECO stage (``flow/eco_patch.tcl``) works as follows:
+
+1. The patched copy is synthesized with the flow's own script and settings.
+2. Both designs are also written as generic netlists, before technology mapping
+   (``flow/eco_generic.tcl``). The mapper restructures the whole design for any change, so the
+   mapped netlists of this change differ at 3,411 of 21,175 endpoints, while the generic netlists
+   differ at the six that the change touches. Every register, clock gate and SRAM input and every
+   output port gets a structural signature of its fan-in, which ends at registers and ports, and the
+   endpoints whose signature differs are the changed ones.
+3. The mapped cone of each changed endpoint is copied into the database. Registers keep their RTL
+   names, so the cone's inputs are found by name, and inputs from ports are taken after their port
+   buffers. New flip-flops are the scan version of the mapped cell and take the clock and scan
+   enable of the register on the same clock net whose name is closest to their own, so they hang
+   on an existing leaf or gate of the tree.
+4. Cells that only fed the old cones are swept.
+5. The new cells are placed at the median of the cells they connect to and legalized into free
+   sites, with every other cell locked. The base layers hold no spare cells, so the ECO places new
+   cells where the fillers stood.
+6. Each new flip-flop joins a shortest chain of its clock, between the two neighbours whose
+   detour it lengthens least, so the chains stay within one flip-flop of each other.
+7. Only the nets whose pins changed lose their wires and are routed again, in an incremental
+   global route and a detailed route that reads their guides alone.
+8. The fillers are placed again, and the result goes through the threshold voltage ECO and the
+   final stage of the flow, in the ECO's own build folder.
+
+The change touches ``cfg_rdata[4]``, ``cfg_rdata[8]`` and ``cfg_rdata[9]`` (the new status bit and
+the version), and adds ``status_conflict`` in the sequencer and bit 19 of ``hold`` and ``shadow``
+in the register port.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO configuration (``signoff/smvd_eco.toml``) holds goals on the sign-off command's figures of
+the frozen check. They were set from the synthesized cone before the ECO run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - ``cells_added``
+     - at most 122
+     - the mapped cone of the six changed endpoints is 119 cells (36 of them feed nothing else),
+       and three flip-flops are new; the threshold voltage ECO adds no cell
+   * - ``cells_removed``
+     - at most 51
+     - the sweep removes only cells of the old cones of the three changed read-data bits, which
+       hold 51 cells in the base netlist (9 of them feed nothing else)
+   * - ``cells_moved``
+     - 0
+     - every cell of the base is locked during legalization
+   * - ``nets_rerouted``
+     - at most 300
+     - the 122 new cells drive 122 nets and read about 60 more, to which come the six endpoint
+       nets, the inputs of the swept cells, and the clock, scan enable and scan nets of the new
+       flip-flops; the router may also move a few neighbouring wires
+
+The cone copies logic that the base already has, such as the address decode of the register
+read, since names of combinational nets do not survive synthesis. That costs about 80 cells of
+the 26,397 um2 core, and it keeps the method free of any equivalence search.
+
+The frozen check keeps ports, pins, pin order, outline, placement and the clock tree. Its
+exceptions, each with its reason, are listed in the ECO configuration.
+
 Verification
 ------------
 
@@ -509,7 +583,32 @@ gives, which is never before the window and original beats accepted with it or b
 ``tb/run_icarus.sh`` runs two abutted copies with the end-of-chain ties, and a four-state run in
 which no handshake output is unknown after reset.
 
+The bench of version 2 (``eco/tb.patch``) expects version 2 in ``ID`` and ``STATUS[4]`` in every
+status read, and adds two runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``conflict``
+     - as ``chain_pos`` 1: reloads of a slot in use, by window beats of each bank and by original
+       beats; a beat on the header, a middle and the last descriptor beat, and one edge after the
+       last; a beat on the edge of the result transfer and one edge before it; the slots of a
+       malformed job and of a descriptor dropped on overflow; beats for the other copy; the clear
+       with all three sticky bits set, a reload after ``CONTROL`` bit 0 first reads 0, and clears
+       back to back
+   * - ``conflict_reset``
+     - as ``chain_pos`` 0: a core reset in mid-traffic with a conflict set and reads straddling the
+       release; two register-port resets with reads held across the release; a clear across a core
+       reset, with the host waiting for ``CONTROL`` bit 0 and without; a clear written during a
+       core reset that completes after it
+
 Known weaknesses of the bench:
+
+* Two rows of the Slot reuse table have no test: a beat on the edge of the internal clear, which
+  cannot be seen at the ports, and a beat on the edge where a core reset clears the readies, after
+  which the reset clears the bit at the next edge.
 
 * The write fence cannot be seen at the ports. A job issues at least three cycles after its last
   descriptor beat and at a slot boundary, and the banks are idle in the last two cycles of every

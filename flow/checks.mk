@@ -79,12 +79,13 @@ check-pair-timing-ss check-pair-timing-ff: check-pair-timing-%: $(PAIR_VIEWS)/sm
 	$(call run_check,pair_timing_$*,$(PAIR_ENV) PAIR_VIEWS=$(PAIR_VIEWS) CHECK_CORNER=$* $(PAIR_STA) checks/pair_timing.tcl)
 
 # Four-state check after reset, by the bench's own script; only its four-state run is judged here
-XCHECK_LOG = build/tb/icarus/smvd_xcheck_tb.log
+ICARUS_SCRIPT ?= tb/run_icarus.sh
+XCHECK_LOG    ?= build/tb/icarus/smvd_xcheck_tb.log
 
 check-xreset:
 	@mkdir -p $(CHECK_OUT)
 	@touch $(CHECK_OUT)/xreset.start
-	@tb/run_icarus.sh > $(CHECK_OUT)/xreset.log 2>&1; \
+	@$(ICARUS_SCRIPT) > $(CHECK_OUT)/xreset.log 2>&1; \
 	result=""; \
 	if [ $(XCHECK_LOG) -nt $(CHECK_OUT)/xreset.start ]; then result=$$(grep -E '^XCHECK (PASS|FAIL)' $(XCHECK_LOG)); fi; \
 	echo "$$result"; \

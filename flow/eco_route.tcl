@@ -1,6 +1,7 @@
 # Timing ECO on the routed database, with new cells and a detailed route of the changed nets
 source flow/load.tcl
 source flow/report.tcl
+source flow/eco_common.tcl
 set ::clock_tree_built 1
 load_checkpoint $out/filled.odb
 source flow/tree_constraints.tcl
@@ -29,19 +30,6 @@ foreach inst [$block getInsts] {
   }
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      set names {}
-      foreach iterm [$net getITerms] {
-        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      }
-      dict set pins [$net getName] [lsort $names]
-    }
-  }
-  return $pins
-}
 set pins_before [net_pins $block]
 
 remove_fillers
@@ -66,20 +54,7 @@ keep_east_hold 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS)
 
 # Legalize the new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $before
 
 # What the repair changed
 set added 0
@@ -121,14 +96,6 @@ foreach inst $moved {
     }
   }
 }
-proc destroy_wires {nets} {
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
 destroy_wires $touched
 set changes [list eco_cells_added $added eco_cells_resized $resized eco_cells_removed $removed \
   eco_nets_rerouted [dict size $touched]]
@@ -140,86 +107,10 @@ global_route -end_incremental -congestion_report_file $out/eco_route_congestion.
 # Checkpoint for trying the detailed route alone
 write_db $out/eco_route_global_route.odb
 
-# Only the changed nets keep their guides, so that the router reads those alone (4,220 guides
-# against 481,468 on the third run). The others' guides are kept here in case they have to be
-# routed again.
-set guides {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  set saved {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend saved [list [$guide getLayer] [$guide getViaLayer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-  }
-  dict set guides [$net getName] $saved
-  $net clearGuides
-}
-
-# Detailed route of the changed nets, around the wires of all others
-# The router can stop on a pin without an access point (DRT-1231) on a net that the repair left
-# alone. The nets it names get their guides back and lose their wires, and it runs again.
-proc nets_named {text} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach word [regsub -all {[(),:'\"]} $text " "] {
-    set word [string trimright $word .]
-    set net [$block findNet $word]
-    set slash [string last / $word]
-    if {$net eq "NULL" && $slash > 0} {
-      set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
-      if {$inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-    }
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-  return $nets
-}
-
-for {set round 1} {1} {incr round} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/eco_route_drc.rpt -verbose 1} message]
-  set messages [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set stuck {}
-  foreach line [split $messages\n$message "\n"] {
-    if {[string match *DRT-1231* $line]} {
-      set stuck [dict merge $stuck [nets_named $line]]
-    }
-  }
-  if {$round == 3 || [dict size $stuck] == 0} {
-    error $message
-  }
-  puts "eco: router stopped on [dict keys $stuck], routed again"
-  destroy_wires $stuck
-  dict for {name net} $stuck {
-    if {[dict exists $guides $name]} {
-      foreach guide [dict get $guides $name] {
-        lassign $guide layer via_layer x1 y1 x2 y2 congested
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
-      }
-    }
-  }
-  lappend changes eco_nets_stuck_round$round [dict size $stuck]
-}
+set changes [concat $changes [route_changed $touched $out/eco_route_drc.rpt]]
 set violations [detailed_route_num_drvs]
 lappend changes router_violations $violations
-set report [open $out/eco_route_changes.rpt w]
-foreach {name value} $changes {
-  puts $report "$name $value"
-  puts "$name $value"
-}
-close $report
+write_changes $out/eco_route_changes.rpt $changes
 if {$violations > 0} {
   error "$violations router violations are left, see $out/eco_route_drc.rpt"
 }

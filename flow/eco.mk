@@ -1,0 +1,78 @@
+# smvd: functional ECO on the base release's final database
+# Included by the Makefile, after backend.mk. The patches in eco/ are applied to a copy of the
+# sources under $(ECO_OUT)/src, never to rtl/ or tb/, so make still rebuilds the base release
+# exactly. The copy is synthesized with the flow's settings, its changed cones are copied into the
+# base's final database, and the result goes through the timing ECO and the final stage of
+# flow/backend.mk in its own folder.
+
+ECO_SRC       = $(ECO_OUT)/src
+ECO_PATCHES   = eco/rtl.patch eco/tb.patch eco/design.patch
+ECO_DESIGN    = $(ECO_OUT)/design.json
+ECO_SIGNOFF  ?= signoff/smvd_eco.toml
+ECO_SIGNOFF_OUT ?= build/signoff/smvd_eco
+ECO_CHECK_OUT ?= build/checks-eco
+ECO_PATCH_VARS = $(ECO_VARS) FILL_CELLS
+
+.PHONY: eco-source eco-synth eco-patch eco-final eco-views eco-picture
+
+eco-source: $(ECO_DESIGN)
+eco-synth: $(ECO_OUT)/synth.v
+eco-patch: $(ECO_OUT)/filled.odb
+eco-final: $(ECO_OUT)/final.gds
+eco-picture: runs/layout-eco.png
+
+# The rules below are the base build's. In the sub-makes that run in the ECO's folder, OUT is
+# $(ECO_OUT), and backend.mk's rules for the same files apply.
+ifneq ($(OUT),$(ECO_OUT))
+
+# Patched copy of the sources, and a design description that names it
+$(ECO_OUT)/stamps/source: FORCE
+	$(call stamp,design.json $(RTL) $(wildcard tb/*) $(wildcard sim/*) $(ECO_PATCHES) flow/eco.mk,)
+
+$(ECO_DESIGN): $(ECO_OUT)/stamps/source
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb sim design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	# The bench runs from the project's root, so its includes name the copy
+	sed -i 's#`include "tb/#`include "$(ECO_SRC)/tb/#' $(ECO_SRC)/tb/smvd_tb.sv
+	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"tb/#"$(ECO_SRC)/tb/#' $(ECO_SRC)/design.json > $@
+
+# Synthesis of the copy, with the stamp and script of the base
+$(ECO_OUT)/synth.v: $(ECO_DESIGN) FORCE
+	$(MAKE) --no-print-directory synth OUT=$(ECO_OUT) DESIGN_JSON=$(ECO_DESIGN)
+
+# Both designs before technology mapping, where the change stays local
+$(ECO_OUT)/stamps/generic: $(ECO_DESIGN) FORCE
+	$(call stamp,design.json $(RTL) $(ECO_DESIGN) $(ECO_SRC)/rtl/*.v flow/eco_generic.tcl,$(SYNTH_VARS))
+
+$(ECO_OUT)/generic.v $(ECO_OUT)/generic_base.v &: $(ECO_OUT)/stamps/generic
+	DESIGN_JSON=design.json GENERIC_OUTPUT=$(ECO_OUT)/generic_base.v yosys -q -l $(ECO_OUT)/logs/generic_base.log -c flow/eco_generic.tcl
+	DESIGN_JSON=$(ECO_DESIGN) GENERIC_OUTPUT=$(ECO_OUT)/generic.v yosys -q -l $(ECO_OUT)/logs/generic.log -c flow/eco_generic.tcl
+
+# Cones, sweep, placement and routing of the changed nets, then fill
+$(ECO_OUT)/stamps/eco_patch: $(ECO_OUT)/synth.v $(ECO_OUT)/generic.v FORCE
+	$(call stamp,$(OUT)/final.odb $(OUT)/scan_chains.txt $(ECO_OUT)/synth.v $(ECO_OUT)/generic.v $(ECO_OUT)/generic_base.v \
+	  flow/eco_patch.tcl flow/eco_netlist.tcl flow/eco_common.tcl flow/fill.tcl $(REPAIR_SCRIPTS),$(ECO_PATCH_VARS))
+
+$(ECO_OUT)/filled.odb: $(ECO_OUT)/stamps/eco_patch
+	@mkdir -p $(ECO_OUT)/logs
+	OUT=$(ECO_OUT) ECO_BASE=$(OUT) openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch.log flow/eco_patch.tcl \
+	  > /dev/null || { tail -40 $(ECO_OUT)/logs/eco_patch.log; exit 1; }
+	OUT=$(ECO_OUT) FILL_INPUT=$(ECO_OUT)/patched.odb FILL_SWAPS= FILL_OUTPUT=$@ \
+	  openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch_fill.log flow/fill.tcl \
+	  > /dev/null || { tail -40 $(ECO_OUT)/logs/eco_patch_fill.log; exit 1; }
+
+# Timing ECO, final database and GDS, in the ECO's folder
+$(ECO_OUT)/final.gds: $(ECO_OUT)/filled.odb FORCE
+	$(MAKE) --no-print-directory $@ OUT=$(ECO_OUT)
+
+eco-views: $(ECO_OUT)/final.gds
+	$(MAKE) --no-print-directory views OUT=$(ECO_OUT)
+
+runs/layout-eco.png: $(ECO_OUT)/final.gds
+	klayout -zz -r flow/picture.py -rd def_file=$(ECO_OUT)/final.def -rd png_file=$@ -rd width=1200
+
+endif

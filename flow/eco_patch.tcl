@@ -1,0 +1,480 @@
+# Functional ECO on the base release's final routed database
+# The patched RTL is synthesized with the flow's settings. Its registers keep their RTL names, so
+# every endpoint whose fan-in differs from the base netlist's is found by name, and the new
+# netlist's cone of that endpoint is copied into the database. What the old cones leave unused is
+# swept, the new cells go into free sites with every other cell locked, and only the changed nets
+# are routed again.
+source flow/load.tcl
+source flow/report.tcl
+source flow/eco_common.tcl
+source flow/eco_netlist.tcl
+interp recursionlimit {} 20000
+set ::clock_tree_built 1
+set base $::env(ECO_BASE)
+load_checkpoint $base/final.odb
+source flow/tree_constraints.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set started [clock seconds]
+
+# Database names escape the brackets of the RTL's register names
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "no cell [db_name $name] in the database"
+  }
+  return $inst
+}
+
+# Endpoints whose fan-in changed, compared before technology mapping
+set old [read_netlist $out/generic_base.v]
+set generic [read_netlist $out/generic.v]
+set new [read_netlist $out/synth.v]
+set old_ends [endpoint_signatures old $old]
+set new_ends [endpoint_signatures generic $generic]
+dict for {end signature} $old_ends {
+  if {![dict exists $new_ends $end]} {
+    error "the patched netlist has no endpoint $end"
+  }
+}
+set changed {}
+set new_registers {}
+dict for {end signature} $new_ends {
+  lassign $end cell pin
+  if {$cell eq "port"} {
+    if {[dict get $old_ends $end] != $signature} {
+      error "output port $pin changed, which this stage does not patch"
+    }
+    continue
+  }
+  if {![dict exists $new cells $cell]} {
+    error "$cell is in the generic netlist but not in the mapped one"
+  }
+  if {![dict exists $old cells $cell]} {
+    if {![regexp {^DFFHQNx} [dict get $new cells $cell master]]} {
+      error "new cell $cell is a [dict get $new cells $cell master], and only flip-flops can be added"
+    }
+    dict set new_registers $cell 1
+    if {$pin ne "CLK"} {
+      lappend changed $end
+    }
+  } elseif {[dict get $old_ends $end] != $signature} {
+    if {$pin in {CLK GCLK}} {
+      error "the clock of $cell changed, which this stage does not patch"
+    }
+    lappend changed $end
+  }
+}
+set new_registers [dict keys $new_registers]
+puts "eco: endpoints [dict size $new_ends], changed [llength $changed], new flip-flops [llength $new_registers]"
+foreach end $changed {
+  puts "eco: changed endpoint $end"
+}
+if {[llength $changed] == 0} {
+  error "the patched netlist changes no endpoint"
+}
+
+# Cones of the changed endpoints in the new netlist
+set end_nets {}
+foreach end $changed {
+  lassign $end cell pin
+  lappend end_nets [dict get $new cells $cell conns $pin]
+}
+set cone [cone_cells $new $end_nets]
+puts "eco: cone of [llength $cone] cells"
+
+# State before the edits
+set before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+set pins_before [net_pins $block]
+
+remove_fillers
+global_route -start_incremental
+
+# New flip-flops are the scan version of the mapped cell. Each takes the clock and scan enable of
+# the register on the same clock net in the new netlist whose name shares the most with its own,
+# so it hangs on an existing gate or leaf of the tree.
+proc common_prefix {a b} {
+  set length 0
+  while {$length < [string length $a] && [string index $a $length] eq [string index $b $length]} {
+    incr length
+  }
+  return $length
+}
+
+set siblings {}
+foreach cell $new_registers {
+  set master_name [dict get $new cells $cell master]
+  regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt
+  set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  set clock [source_net $new [dict get $new cells $cell conns CLK]]
+  set best ""
+  set best_length -1
+  dict for {other other_cell} [dict get $new cells] {
+    if {$other eq $cell || [lsearch -exact $new_registers $other] >= 0
+        || ![dict exists $other_cell conns CLK] || ![regexp {^DFFHQNx} [dict get $other_cell master]]} {
+      continue
+    }
+    if {[source_net $new [dict get $other_cell conns CLK]] ne $clock} {
+      continue
+    }
+    set length [common_prefix $cell $other]
+    if {$length > $best_length} {
+      set best $other
+      set best_length $length
+    }
+  }
+  if {$best eq ""} {
+    error "no register shares the clock of $cell"
+  }
+  set sibling [find_inst $best]
+  set inst [odb::dbInst_create $block $master [db_name $cell]]
+  foreach pin {CLK SE} {
+    [$inst findITerm $pin] connect [[$sibling findITerm $pin] getNet]
+  }
+  dict set siblings $cell $best
+  puts "eco: $cell clocked with $best on [[[$sibling findITerm CLK] getNet] getName]"
+}
+
+# Copies of the cone cells, and the database net of each new-netlist net
+set cone_names {}
+set count 0
+foreach cell $cone {
+  set master [$db findMaster [dict get $new cells $cell master]]
+  set inst [odb::dbInst_create $block $master eco_cell_$count]
+  dict set cone_names $cell $inst
+  incr count
+}
+set net_count 0
+set db_nets {}
+proc db_net {net} {
+  global new cone_names db_nets net_count block
+  set net [source_net $new $net]
+  if {[dict exists $db_nets $net]} {
+    return [dict get $db_nets $net]
+  }
+  if {![dict exists $new drivers $net]} {
+    error "net $net of the patched netlist has no driver"
+  }
+  set driver [dict get $new drivers $net]
+  if {[lindex $driver 0] eq "port"} {
+    # Inputs reach the logic through their port buffer
+    set result [[$block findBTerm [lindex $driver 1]] getNet]
+    set loads [$result getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set result [$iterm getNet]
+        }
+      }
+    }
+  } else {
+    lassign $driver kind cell pin
+    if {[dict exists $cone_names $cell]} {
+      set result [odb::dbNet_create $block eco_net_$net_count]
+      incr net_count
+      [[dict get $cone_names $cell] findITerm $pin] connect $result
+    } else {
+      set iterm [[find_inst $cell] findITerm $pin]
+      set result [$iterm getNet]
+      if {$result eq "NULL"} {
+        set result [odb::dbNet_create $block eco_net_$net_count]
+        incr net_count
+        $iterm connect $result
+      }
+    }
+  }
+  dict set db_nets $net $result
+  return $result
+}
+
+dict for {cell inst} $cone_names {
+  set outputs [master_outputs [dict get $new cells $cell master]]
+  dict for {pin net} [dict get $new cells $cell conns] {
+    if {$pin in $outputs} {
+      db_net $net
+    } else {
+      [$inst findITerm $pin] connect [db_net $net]
+    }
+  }
+}
+
+# Changed endpoints take their new cone, and the old one is swept where nothing else reads it
+set released {}
+foreach end $changed {
+  lassign $end cell pin
+  set iterm [[find_inst $cell] findITerm $pin]
+  set old_net [$iterm getNet]
+  if {$old_net ne "NULL"} {
+    $iterm disconnect
+    lappend released $old_net
+  }
+  $iterm connect [db_net [dict get $new cells $cell conns $pin]]
+}
+
+proc sweepable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [boundary_master [$master getName]]
+      || [$inst isDoNotTouch]} {
+    return 0
+  }
+  return 1
+}
+
+set removed {}
+while {[llength $released]} {
+  set released [lassign $released net]
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    continue
+  }
+  if {$driver eq ""} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  if {![sweepable $driver]} {
+    continue
+  }
+  set live 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      set output_net [$iterm getNet]
+      foreach other [$output_net getITerms] {
+        if {![$other isOutputSignal]} {
+          set live 1
+        }
+      }
+      if {[llength [$output_net getBTerms]]} {
+        set live 1
+      }
+    }
+  }
+  if {$live} {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    set input_net [$iterm getNet]
+    if {$input_net ne "NULL" && ![$input_net isSpecial] && ![$iterm isOutputSignal]} {
+      lappend inputs $input_net
+    }
+  }
+  lappend removed [$driver getName]
+  odb::dbInst_destroy $driver
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+  lappend released {*}$inputs
+}
+puts "eco: [llength $removed] cells of the old cones swept"
+
+# Placement: each new cell starts at the middle of the placed cells it connects to, over a few
+# passes so that cells fed only by new cells follow, and is then legalized with every other cell
+# locked. Clock and scan enable nets are too wide to say where a cell belongs.
+set added_insts {}
+foreach cell $new_registers {
+  lappend added_insts [find_inst $cell]
+}
+lappend added_insts {*}[dict values $cone_names]
+set placed {}
+foreach pass {1 2 3 4} {
+  foreach inst $added_insts {
+    if {[dict exists $placed [$inst getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+          || [llength [$net getITerms]] > 24 || [[$iterm getMTerm] getName] in {CLK SE}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[dict exists $before [$other_inst getName]] || [dict exists $placed [$other_inst getName]]} {
+          lassign [$other_inst getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
+  }
+}
+foreach inst $added_insts {
+  if {![dict exists $placed [$inst getName]]} {
+    error "no placed neighbour for [$inst getName]"
+  }
+}
+
+legalize_changed $before
+
+# Scan: each new flip-flop joins a shortest chain of its clock, so the chains stay within one
+# flip-flop of each other, between the two neighbours whose detour it lengthens least. It takes
+# the scan input of the later neighbour and feeds that neighbour's scan input. Every stage inverts.
+proc read_chains {path} {
+  set file [open $path]
+  set chains {}
+  foreach line [split [string trim [read $file]] \n] {
+    if {[regexp {^chain (\d+) clock (\S+) length (\d+) inversions (\d+)$} $line -> k clock length inversions]} {
+      dict set chains $k [dict create clock $clock cells {}]
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+      dict set chains $k cells [linsert [dict get $chains $k cells] end $name]
+    } else {
+      error "$path: unparsed line: $line"
+    }
+  }
+  close $file
+  return $chains
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set chains [read_chains $base/scan_chains.txt]
+set chain_of {}
+dict for {k chain} $chains {
+  foreach name [dict get $chain cells] {
+    dict set chain_of $name $k
+  }
+}
+foreach cell $new_registers {
+  set inst [find_inst $cell]
+  set sibling [db_name [dict get $siblings $cell]]
+  if {![dict exists $chain_of $sibling]} {
+    error "$sibling is on no scan chain"
+  }
+  set clock [dict get $chains [dict get $chain_of $sibling] clock]
+  set shortest ""
+  dict for {k chain} $chains {
+    set length [llength [dict get $chain cells]]
+    if {[dict get $chain clock] eq $clock && ($shortest eq "" || $length < $shortest)} {
+      set shortest $length
+    }
+  }
+  set best_cost ""
+  dict for {k chain} $chains {
+    if {[dict get $chain clock] ne $clock || [llength [dict get $chain cells]] != $shortest} {
+      continue
+    }
+    set names [dict get $chain cells]
+    for {set i 0} {$i < [llength $names] - 1} {incr i} {
+      set first [$block findInst [lindex $names $i]]
+      set second [$block findInst [lindex $names $i+1]]
+      set cost [expr {[distance $first $inst] + [distance $inst $second] - [distance $first $second]}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best_chain $k
+        set position $i
+      }
+    }
+  }
+  set names [dict get $chains $best_chain cells]
+  set next [[$block findInst [lindex $names $position+1]] findITerm SI]
+  set scan_net [$next getNet]
+  $next disconnect
+  [$inst findITerm SI] connect $scan_net
+  set output [[$inst findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block eco_net_$net_count]
+    incr net_count
+    [$inst findITerm QN] connect $output
+  }
+  $next connect $output
+  dict set chains $best_chain cells [linsert $names $position+1 [$inst getName]]
+  dict set chain_of [$inst getName] $best_chain
+  puts "eco: [$inst getName] joins chain $best_chain after [lindex $names $position], [format %.1f [expr {$best_cost / 1000.0}]] um longer"
+}
+set listing [open $out/scan_chains.txt w]
+dict for {k chain} $chains {
+  set cells [dict get $chain cells]
+  puts $listing "chain $k clock [dict get $chain clock] length [llength $cells] inversions [llength $cells]"
+  foreach name $cells {
+    puts $listing "  $name"
+  }
+}
+close $listing
+
+# What changed, and the nets to route again
+set added 0
+set moved 0
+dict for {name entry} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [list [[$inst getMaster] getName] [$inst getLocation]] ne $entry} {
+    incr moved
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER" && ![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+set touched {}
+set pins_after [net_pins $block]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+  }
+}
+destroy_wires $touched
+set changes [list eco_cells_added $added eco_cells_removed [llength $removed] eco_cells_moved $moved \
+  eco_flip_flops_added [llength $new_registers] eco_nets_rerouted [dict size $touched]]
+puts "eco: $changes"
+set file [open $out/eco_patch_cells.txt w]
+foreach cell $new_registers {
+  puts $file "added [db_name $cell]"
+}
+foreach name $removed {
+  puts $file "removed $name"
+}
+close $file
+
+write_db $out/eco_placed.odb
+
+global_route -end_incremental -congestion_report_file $out/eco_patch_congestion.rpt
+set changes [concat $changes [route_changed $touched $out/eco_patch_drc.rpt]]
+set violations [detailed_route_num_drvs]
+lappend changes router_violations $violations
+check_antennas
+global_connect
+check_placement -verbose
+check_supplies
+lappend changes eco_patch_minutes [expr {([clock seconds] - $started) / 60}]
+write_changes $out/eco_patch.rpt $changes
+if {$violations > 0} {
+  error "$violations router violations are left, see $out/eco_patch_drc.rpt"
+}
+write_db $out/patched.odb
