@@ -135,20 +135,23 @@ ci-flow:
 	$(MAKE) check-floorplan check-floorplan-fault
 
 # Sign-off of both designs: the base release and its functional ECO (flow/eco.mk). Once the base
-# is routed, the two go side by side at pinned thread counts: the base's views, sign-off run and
-# own checks with their seen-to-fail inputs, and the ECO's stages, views, sign-off run and own
-# checks. The ECO's sign-off run waits for the base's, since both record into runs/signoff.csv.
-# The verdicts are the sign-off command's last lines; the own checks are reported beside them and
-# never change them.
+# is routed, two makes run side by side, each one step at a time at the pinned thread counts: one
+# for the base's views, sign-off run and own checks with their seen-to-fail inputs, the other for
+# the ECO's stages, views, sign-off run and own checks. Both sign-off runs record into
+# runs/signoff.csv, so they take a lock in turn. The verdicts are the sign-off command's last
+# lines; the own checks are reported beside them and never change them.
 SIGNOFF_OUT     ?= build/signoff/smvd
 SIGNOFF_THREADS ?= 4
 CHECK_JOBS      ?= 3
+SIGNOFF_LOCK     = build/signoff.lock
 ECO_CHECK_VARS   = OUT=$(ECO_OUT) CHECK_OUT=$(ECO_CHECK_OUT) SIGNOFF=$(ECO_SIGNOFF) \
   SIGNOFF_POWER=$(ECO_SIGNOFF_OUT)/power/instances.tsv FLOORPLAN_DB=$(OUT)/floorplan.odb \
   ICARUS_SCRIPT=$(ECO_SRC)/tb/run_icarus.sh XCHECK_LOG=$(ECO_SRC)/build/tb/icarus/smvd_xcheck_tb.log
 
+.PHONY: signoff-base signoff-eco
+
 signoff: $(OUT)/final.gds
-	@$(MAKE) --no-print-directory -k -j2 $(OUT)/checks.status $(ECO_OUT)/checks.status; \
+	@$(MAKE) --no-print-directory -k -j2 signoff-base signoff-eco; \
 	status=0; \
 	for design in $(OUT) $(ECO_OUT); do \
 	  echo "$$design:"; \
@@ -159,16 +162,22 @@ signoff: $(OUT)/final.gds
 	done; \
 	exit $$status
 
+signoff-base:
+	@$(MAKE) --no-print-directory -j1 $(OUT)/checks.status
+
+signoff-eco:
+	@$(MAKE) --no-print-directory -j1 $(ECO_OUT)/checks.status
+
 $(OUT)/signoff.status: $(OUT)/final.gds runs/layout.png views FORCE
-	@status=0; signoff run $(SIGNOFF) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) --record > $(OUT)/logs/signoff.log 2>&1 \
-	  || status=$$?; echo $$status > $@
+	@status=0; flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) --record \
+	  > $(OUT)/logs/signoff.log 2>&1 || status=$$?; echo $$status > $@
 
 $(OUT)/checks.status: $(OUT)/signoff.status FORCE
 	@status=0; $(MAKE) --no-print-directory -k -j$(CHECK_JOBS) checks checks-faults > $(OUT)/logs/checks.log 2>&1 \
 	  || status=$$?; echo $$status > $@
 
-$(ECO_OUT)/signoff.status: $(OUT)/signoff.status $(ECO_OUT)/final.gds runs/layout-eco.png eco-views FORCE
-	@status=0; signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) --record \
+$(ECO_OUT)/signoff.status: $(ECO_OUT)/final.gds runs/layout-eco.png eco-views FORCE
+	@status=0; flock $(SIGNOFF_LOCK) signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) --record \
 	  > $(ECO_OUT)/logs/signoff.log 2>&1 || status=$$?; echo $$status > $@
 
 # The seen-to-fail inputs test the checks themselves, so they run on the base alone

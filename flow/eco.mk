@@ -25,7 +25,8 @@ eco-picture: runs/layout-eco.png
 # $(ECO_OUT), and backend.mk's rules for the same files apply.
 ifneq ($(OUT),$(ECO_OUT))
 
-# Patched copy of the sources, and a design description that names it
+# Patched copy of the sources, and a design description that names it. The bench runs from the
+# project's root, so the copy's includes are made to name the copy.
 $(ECO_OUT)/stamps/source: FORCE
 	$(call stamp,design.json $(RTL) $(wildcard tb/*) $(wildcard sim/*) $(ECO_PATCHES) flow/eco.mk,)
 
@@ -36,7 +37,6 @@ $(ECO_DESIGN): $(ECO_OUT)/stamps/source
 	for patch in $(ECO_PATCHES); do \
 	  patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
-	# The bench runs from the project's root, so its includes name the copy
 	sed -i 's#`include "tb/#`include "$(ECO_SRC)/tb/#' $(ECO_SRC)/tb/smvd_tb.sv
 	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"tb/#"$(ECO_SRC)/tb/#' $(ECO_SRC)/design.json > $@
 
