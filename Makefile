@@ -176,6 +176,8 @@ $(OUT)/checks.status: $(OUT)/signoff.status FORCE
 	@status=0; $(MAKE) --no-print-directory -k -j$(CHECK_JOBS) checks checks-faults > $(OUT)/logs/checks.log 2>&1 \
 	  || status=$$?; echo $$status > $@
 
+# In the sub-makes that run in the ECO's folder OUT is $(ECO_OUT), where these would repeat the rules above
+ifneq ($(OUT),$(ECO_OUT))
 $(ECO_OUT)/signoff.status: $(ECO_OUT)/final.gds runs/layout-eco.png eco-views FORCE
 	@status=0; flock $(SIGNOFF_LOCK) signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) --record \
 	  > $(ECO_OUT)/logs/signoff.log 2>&1 || status=$$?; echo $$status > $@
@@ -184,6 +186,7 @@ $(ECO_OUT)/signoff.status: $(ECO_OUT)/final.gds runs/layout-eco.png eco-views FO
 $(ECO_OUT)/checks.status: $(ECO_OUT)/signoff.status FORCE
 	@status=0; $(MAKE) --no-print-directory -k -j$(CHECK_JOBS) checks $(ECO_CHECK_VARS) > $(ECO_OUT)/logs/checks.log 2>&1 \
 	  || status=$$?; echo $$status > $@
+endif
 
 clean:
 	rm -rf $(OUT)

@@ -51,10 +51,13 @@ proc destroy_wires {nets} {
   }
 }
 
+# Nets that a router message names, by net or by instance pin. Words are split at white space,
+# since a list split would drop the escapes of the bracketed names. Each named pin also brings the
+# nets of the cells within a micrometre and a row of its own, whose wires may block its access.
 proc nets_named {text} {
   set block [ord::get_db_block]
   set nets {}
-  foreach word [regsub -all {[(),:'\"]} $text " "] {
+  foreach word [regexp -all -inline {\S+} [regsub -all {[(),:'\"]} $text " "]] {
     set word [string trimright $word .]
     set net [$block findNet $word]
     set slash [string last / $word]
@@ -65,10 +68,33 @@ proc nets_named {text} {
         if {$iterm ne "NULL"} {
           set net [$iterm getNet]
         }
+        set nets [dict merge $nets [neighbour_nets $inst]]
       }
     }
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+proc neighbour_nets {inst} {
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - 1000}]
+  set x2 [expr {[$box xMax] + 1000}]
+  set y1 [expr {[$box yMin] - [$box getDY]}]
+  set y2 [expr {[$box yMax] + [$box getDY]}]
+  set nets {}
+  foreach other [[ord::get_db_block] getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x1 || [$other_box xMin] > $x2 || [$other_box yMax] < $y1 || [$other_box yMin] > $y2} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
     }
   }
   return $nets

@@ -337,7 +337,16 @@ foreach inst $added_insts {
   }
 }
 
+# A site of padding on each side keeps the new cells, which gather where their cones meet, from
+# packing so tight that the router finds no access to their neighbours' pins (DRT-1231 on the first
+# ECO run)
+foreach inst $added_insts {
+  dpl::set_padding_inst $inst 1 1
+}
 legalize_changed $before
+foreach inst $added_insts {
+  dpl::set_padding_inst $inst 0 0
+}
 
 # Scan: each new flip-flop joins a shortest chain of its clock, so the chains stay within one
 # flip-flop of each other, between the two neighbours whose detour it lengthens least. It takes
