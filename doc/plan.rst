@@ -483,7 +483,9 @@ The ECO stage (``flow/eco_patch.tcl``) works as follows:
    names, so the cone's inputs are found by name, and inputs from ports are taken after their port
    buffers. New flip-flops are the scan version of the mapped cell and take the clock and scan
    enable of the register on the same clock net whose name is closest to their own, so they hang
-   on an existing leaf or gate of the tree.
+   on an existing leaf or gate of the tree. The scan enable goes through a buffer of the new
+   flip-flop's own, from the net ahead of that register's scan enable buffer, so that no scan
+   enable net of 26 flip-flops is routed again.
 4. Cells that only fed the old cones are swept.
 5. The new cells are placed at the median of the cells they connect to and legalized into free
    sites, with every other cell locked. The base layers hold no spare cells, so the ECO places new
@@ -512,9 +514,10 @@ the frozen check. They were set from the synthesized cone before the ECO run.
      - Goal
      - Derivation
    * - ``cells_added``
-     - at most 122
+     - at most 125
      - the mapped cone of the six changed endpoints is 119 cells (36 of them feed nothing else),
-       and three flip-flops are new; the threshold voltage ECO adds no cell
+       three flip-flops are new and each has a scan enable buffer of its own; the threshold
+       voltage ECO adds no cell
    * - ``cells_removed``
      - at most 51
      - the sweep removes only cells of the old cones of the three changed read-data bits, which
@@ -524,7 +527,7 @@ the frozen check. They were set from the synthesized cone before the ECO run.
      - every cell of the base is locked during legalization
    * - ``nets_rerouted``
      - at most 300
-     - the 122 new cells drive 122 nets and read about 60 more, to which come the six endpoint
+     - the 125 new cells drive 125 nets and read about 60 more, to which come the six endpoint
        nets, the inputs of the swept cells, and the clock, scan enable and scan nets of the new
        flip-flops; the router may also move a few neighbouring wires
 

@@ -60,7 +60,7 @@ $(ECO_OUT)/stamps/eco_patch: $(ECO_OUT)/synth.v $(ECO_OUT)/generic.v FORCE
 $(ECO_OUT)/filled.odb: $(ECO_OUT)/stamps/eco_patch
 	@mkdir -p $(ECO_OUT)/logs
 	OUT=$(ECO_OUT) ECO_BASE=$(OUT) openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch.log flow/eco_patch.tcl \
-	  > /dev/null || { tail -40 $(ECO_OUT)/logs/eco_patch.log; exit 1; }
+	  > $(ECO_OUT)/logs/eco_patch.out 2>&1 || { tail -40 $(ECO_OUT)/logs/eco_patch.out; exit 1; }
 	OUT=$(ECO_OUT) FILL_INPUT=$(ECO_OUT)/patched.odb FILL_SWAPS= FILL_OUTPUT=$@ \
 	  openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch_fill.log flow/fill.tcl \
 	  > /dev/null || { tail -40 $(ECO_OUT)/logs/eco_patch_fill.log; exit 1; }

@@ -53,8 +53,9 @@ proc destroy_wires {nets} {
 
 # Nets that a router message names, by net or by instance pin. Words are split at white space,
 # since a list split would drop the escapes of the bracketed names. Each named pin also brings the
-# nets of the cells within a micrometre and a row of its own, whose wires may block its access.
-proc nets_named {text} {
+# nets of the cells within reach of its own (a micrometre and a row for each unit), whose wires may
+# block its access.
+proc nets_named {text {reach 1}} {
   set block [ord::get_db_block]
   set nets {}
   foreach word [regexp -all -inline {\S+} [regsub -all {[(),:'\"]} $text " "]] {
@@ -68,7 +69,7 @@ proc nets_named {text} {
         if {$iterm ne "NULL"} {
           set net [$iterm getNet]
         }
-        set nets [dict merge $nets [neighbour_nets $inst]]
+        set nets [dict merge $nets [neighbour_nets $inst $reach]]
       }
     }
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -78,12 +79,12 @@ proc nets_named {text} {
   return $nets
 }
 
-proc neighbour_nets {inst} {
+proc neighbour_nets {inst reach} {
   set box [$inst getBBox]
-  set x1 [expr {[$box xMin] - 1000}]
-  set x2 [expr {[$box xMax] + 1000}]
-  set y1 [expr {[$box yMin] - [$box getDY]}]
-  set y2 [expr {[$box yMax] + [$box getDY]}]
+  set x1 [expr {[$box xMin] - 1000 * $reach}]
+  set x2 [expr {[$box xMax] + 1000 * $reach}]
+  set y1 [expr {[$box yMin] - [$box getDY] * $reach}]
+  set y2 [expr {[$box yMax] + [$box getDY] * $reach}]
   set nets {}
   foreach other [[ord::get_db_block] getInsts] {
     set other_box [$other getBBox]
@@ -132,10 +133,10 @@ proc route_changed {touched drc_report} {
     set stuck {}
     foreach line [split $messages\n$message "\n"] {
       if {[string match *DRT-1231* $line]} {
-        set stuck [dict merge $stuck [nets_named $line]]
+        set stuck [dict merge $stuck [nets_named $line $round]]
       }
     }
-    if {$round == 3 || [dict size $stuck] == 0} {
+    if {$round == 4 || [dict size $stuck] == 0} {
       error $message
     }
     puts "eco: router stopped on [dict keys $stuck], routed again"

@@ -110,7 +110,30 @@ proc common_prefix {a b} {
   return $length
 }
 
+proc scan_enable_loads {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(SDF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The input net of the buffer that drives a net, or NULL
+proc driver_input {net} {
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return [[$driver findITerm A] getNet]
+    }
+  }
+  return NULL
+}
+
 set siblings {}
+set enable_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set enable_buffers {}
+set count_enable 0
 foreach cell $new_registers {
   set master_name [dict get $new cells $cell master]
   regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt
@@ -137,11 +160,30 @@ foreach cell $new_registers {
   }
   set sibling [find_inst $best]
   set inst [odb::dbInst_create $block $master [db_name $cell]]
-  foreach pin {CLK SE} {
-    [$inst findITerm $pin] connect [[$sibling findITerm $pin] getNet]
-  }
+  [$inst findITerm CLK] connect [[$sibling findITerm CLK] getNet]
   dict set siblings $cell $best
   puts "eco: $cell clocked with $best on [[[$sibling findITerm CLK] getNet] getName]"
+
+  # The scan enable comes through a buffer of its own, from the first net up the sibling's scan
+  # enable tree that reaches no flip-flop or clock gate. Joined to the sibling's net, which reaches
+  # some 26 flip-flops, the first ECO run had that net routed again and stopped twice on a
+  # flip-flop's scan enable pin that the fixed wires around it left without access (DRT-1231).
+  set source [[$sibling findITerm SE] getNet]
+  while {[scan_enable_loads $source]} {
+    set upstream [driver_input $source]
+    if {$upstream eq "NULL" || [llength [$upstream getBTerms]]} {
+      error "no scan enable net without flip-flops above [[[$sibling findITerm SE] getNet] getName]"
+    }
+    set source $upstream
+  }
+  set buffer [odb::dbInst_create $block $enable_buffer eco_scan_enable_$count_enable]
+  set buffered [odb::dbNet_create $block eco_scan_enable_net_$count_enable]
+  incr count_enable
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $buffered
+  [$inst findITerm SE] connect $buffered
+  lappend enable_buffers $buffer
+  puts "eco: $cell scan enable from [$source getName] through [$buffer getName]"
 }
 
 # Copies of the cone cells, and the database net of each new-netlist net
@@ -294,7 +336,7 @@ set added_insts {}
 foreach cell $new_registers {
   lappend added_insts [find_inst $cell]
 }
-lappend added_insts {*}[dict values $cone_names]
+lappend added_insts {*}$enable_buffers {*}[dict values $cone_names]
 set placed {}
 foreach pass {1 2 3 4} {
   foreach inst $added_insts {
@@ -334,6 +376,15 @@ foreach pass {1 2 3 4} {
 foreach inst $added_insts {
   if {![dict exists $placed [$inst getName]]} {
     error "no placed neighbour for [$inst getName]"
+  }
+}
+
+# Each scan enable buffer starts at its flip-flop
+foreach buffer $enable_buffers {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+    }
   }
 }
 

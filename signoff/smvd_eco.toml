@@ -22,7 +22,7 @@ reason = "the three flip-flops of version 2 (status_conflict and bit 19 of hold 
 # ECO targets, from the synthesized cone (plan, ECO targets)
 [[goal]]
 figure = "cells_added"
-max = 122
+max = 125
 
 [[goal]]
 figure = "cells_removed"
