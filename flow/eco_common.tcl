@@ -101,16 +101,19 @@ proc neighbour_nets {inst reach} {
   return $nets
 }
 
-# Detailed route of the changed nets, around the wires of all others. Only the changed nets keep
-# their guides, so that the router reads those alone (4,220 guides against 481,468 on the third
-# run). The others' guides are kept in case they have to be routed again: the router can stop on a
-# pin without an access point (DRT-1231) on a net that the ECO left alone, and the nets it names
-# then get their guides back, lose their wires, and it runs again. Returns the nets routed again so.
-proc route_changed {touched drc_report} {
+# Detailed route of the changed nets, around the wires of all others. With guides "changed", only
+# the changed nets keep their guides, so that the router reads those alone (4,220 guides against
+# 481,468 on the third run), and the others' are kept here. The router can stop on a pin without
+# an access point (DRT-1231) on a net that the ECO left alone, and the nets it names then get
+# their guides back, lose their wires, and it runs again. With guides "all", every net keeps its
+# guides, so the router can route again any net that it takes up to clear a violation: on the
+# functional ECO, nets without guides that it took up stopped it on three pins in turn. Returns
+# the nets routed again after a stop.
+proc route_changed {touched drc_report {keep changed}} {
   set block [ord::get_db_block]
   set guides {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    if {$keep eq "all" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
       continue
     }
     set saved {}

@@ -525,7 +525,7 @@ close $file
 write_db $out/eco_placed.odb
 
 global_route -end_incremental -congestion_report_file $out/eco_patch_congestion.rpt
-set changes [concat $changes [route_changed $touched $out/eco_patch_drc.rpt]]
+set changes [concat $changes [route_changed $touched $out/eco_patch_drc.rpt all]]
 set violations [detailed_route_num_drvs]
 lappend changes router_violations $violations
 check_antennas
