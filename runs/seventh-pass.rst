@@ -54,9 +54,18 @@ Placement and the tree are sixth-pass's.
      -
    * - Threshold voltage ECO
      - 66,161
-     - 0.0, 0.0
-     - 0.0, 0.0
+     - +8.4 at SS, +148.0 at FF; TNS 0.0
+     - +12.1 at SS, +1.4 at FF; TNS 0.0
      - 7 cells faster for setup, 209 slower for hold; "0 hold endpoints left negative"
+
+The stage's own report (``eco.rpt``) read a setup WNS of -1176.4 ps and a TNS of -206,001 ps at
+SS and -909.8 ps at FF, while the path groups that it printed just below met. The swaps, and the
+ones the hold walk put back, left the timer's running worst slack stale: its worst endpoint was
+the scan enable of an east buffer register, timed as if the flow's multicycle of four on
+``scan_en`` were gone, and a full timing update on the same swaps read +8.4 ps. The row above
+gives the figures of a fresh session that applied the stage's swaps to ``filled.odb`` with the
+stage's parasitics. The stage now updates timing in full before its figures and writes the worst
+slacks as they are (e9eb3a4).
 
 The router went from 15,819 violations to 2,269, 1,527, 43, 6, 6 and 0::
 
