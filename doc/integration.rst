@@ -248,6 +248,30 @@ shift period on its clock with 10 fF on all outputs, and keep the 300 ps bounds 
 feedthroughs. The forwarded clocks run in shift as well, so the second copy shifts on the first
 copy's ``east_clk`` and ``east_cfg_clk``.
 
+Version 2
+---------
+
+Release 1.2 is version 2 of the macro (interface, Versions): ``STATUS[4]`` reports a reload of a
+slot that a job still uses, and ``ID[15:8]`` reads 2. It was made as an ECO on the final database
+of release 1.1 (plan, Functional ECO), so the outline, pins, pin order, placement of every earlier
+cell, the clock tree and the power grid are those of release 1.1. Every port keeps its name,
+direction, edge, layer and track, and the constraints are the same files.
+
+The chip team takes again:
+
+* the GDS, since cells were added in free sites, 18 removed and the changed nets routed again;
+* the Liberty views at SS, TT and FF with their early files, which are written anew from the
+  ECO's layout (``build/smvd_eco/views``), although no port's arc is meant to change;
+* the netlist and the SPEF;
+* the abstract, written anew, whose pins and obstructions are those of release 1.1;
+* the software that reads ``ID``, which now gives version 2, and which can read ``STATUS.conflict``
+  and clear it with ``CONTROL`` bit 0.
+
+The host rule of Slot reuse is unchanged. The bit only shows where it is broken.
+
+Release 1.2 is not signed off yet. Its detailed route of the changed nets has not finished, so
+its views are not built, and the chip team keeps the views of release 1.1 until they are.
+
 Not checked
 -----------
 

@@ -219,3 +219,25 @@ figures are the ``signoff`` command's, worst over its corners.
      - 66,161
      - 9,616 cells (sign-off)
      - ``seventh-pass.rst``
+   * - eco-version2, base
+     - 4e8bc98 (RTL), a5de6b6 (flow), clean checkout of a37b813
+     - release 1.1 rebuilt: routed, filled, threshold voltage ECO, GDS, sign-off, hand-off views, own checks
+     - +6.8 (sign-off, ``func``)
+     - 0.0 (sign-off)
+     - +3.3 at FF (sign-off)
+     - none
+     - 0 (router); sign-off drc and lvs pass
+     - 66,010
+     - 9,602 cells (sign-off)
+     - ``eco-version2.rst``
+   * - eco-version2
+     - version 2 (``eco/``), flow f8249f9, on the base above
+     - functional ECO placed (125 cells added, 18 removed, none moved); detailed route of the changed nets not finished
+     - not routed
+     - not routed
+     - not routed
+     - none (incremental global route)
+     - not routed
+     - 66,117
+     - not routed
+     - ``eco-version2.rst``

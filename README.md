@@ -9,70 +9,101 @@ review), and the runs that decided something are in `runs/`.
 
 <img src="runs/layout.png" width="640" alt="routed smvd: SRAMs orange, flip-flops dark blue, other cells and fillers light blue, pins red">
 
-**Status: SIGNOFF PASS on run seventh-pass, with every own check passing.** The RTL is frozen at
-4e8bc98 and the die at 232.2 by 116.1 um. Run seventh-pass (flow of a5de6b6) was built by
-`make signoff` from a clean checkout, routes clean and passes every check of the sign-off command
-at SS, TT and FF in both modes, with the timing ECO in the chain. Every own check passes. On the
-bad inputs eleven cases failed as they must in that run; the drop check's tripled power case
-failed on the rails rather than the total it expected, and was restated with a fivefold case
-that fails the total (`runs/seventh-pass.rst`).
+**Status.** `make signoff` builds two designs:
+
+| Design | Layout | Sign-off | Own checks |
+|---|---|---|---|
+| version 1, release 1.1 (`signoff/smvd.toml`) | release 1.1 rebuilt from a clean checkout, the base of run eco-version2 | SIGNOFF PASS, 28 passed with the lock compared | pass; all 13 seen-to-fail inputs fail |
+| version 2, release 1.2 (`signoff/smvd_eco.toml`) | run eco-version2: the functional ECO on release 1.1's final database, placed, its detailed route not finished | **not signed off**: no routed layout, so every layout, timing and netlist check fails (listed in `signoff/pending`); lock, design, bench, coverage and mutants pass | not run |
+
+Release 1.2 is not signed off. Its change, bench and ECO stage are in place, the placed database
+matches the resynthesized netlist in the sign-off command's equivalence check, and its function
+checks pass, but the detailed route of the changed nets stopped on scan pins of untouched
+flip-flops in every attempt so far (`runs/eco-version2.rst`). The RTL of version 1 is frozen at
+4e8bc98 and the die at 232.2 by 116.1 um. Version 2 adds the sticky `STATUS.conflict` bit and reads
+version 2 in `ID` (interface, Slot reuse and Versions). Its change lives as patches in `eco/`,
+which make applies to a copy, so `rtl/`, `tb/` and the flow of release 1.1 stay as they were and
+make still rebuilds release 1.1.
 
 ## Targets and results
 
-Every figure is from run seventh-pass (RTL 4e8bc98, flow a5de6b6), from the sign-off command or from
-the own checks on its extracted layout, unless the row says otherwise.
+The signed-off design is release 1.1. Every figure is from the base of run eco-version2 (release
+1.1 rebuilt by `make signoff` in a clean checkout of a37b813: RTL 4e8bc98, flow a5de6b6), from the
+sign-off command or from the own checks on its extracted layout, unless the row says otherwise.
+Run seventh-pass's figures for the same release are in `runs/seventh-pass.rst`.
 
 | Target | Required | Measured |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz, setup slack >= 0 at sign-off | +7.5 ps in `func`, +3.9 ps in `shift` (the `chain_pos` feedthrough against its 300 ps bound); TT and FF +92.2 ps or more |
-| Hold at SS, TT and FF | >= 0 | +13.1 ps, +9.9 ps, +0.9 ps |
-| Output window | setup and hold >= 0 at every output | met at every corner and mode; worst output setup +7.5 ps at SS (`east_org_data[99]`), worst output hold +0.9 ps at FF (`east_cfg_addr[0]`) |
-| Port register skew | at most 50 ps | 17.1 ps at SS, 12.8 ps at FF |
-| Clock insertion and skew | at most 350 ps and 80 ps | `clk` 291.5 ps and 46.5 ps at SS, 193.3 ps and 35.6 ps at FF; `cfg_clk` 198.5 ps and 29.2 ps at SS |
-| Forward delay `clk` to `east_clk` | within the constraints' 120 ps at SS and 85 ps at FF | 107.3 ps and 76.4 ps (`cfg_clk` 109.2 ps and 78.4 ps) |
-| Cells | about 50,000 (limit 100,000) | 55,906 at synthesis, 66,161 routed without taps and fillers (L = 4) |
-| Cell area | | 9,616 um2 of a 26,397 um2 core (sign-off) |
-| Outline | rectangle 2:1, 56% starting utilization, frozen die of 26,950 to 26,970 um2 | 232.2 x 116.1 um (26,958 um2), 56.0% starting, 64.1% routed |
+| Core clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz, setup slack >= 0 at sign-off | +6.8 ps in `func`, +10.9 ps in `shift`; TT and FF +99.4 ps or more |
+| Hold at SS, TT and FF | >= 0 | +15.4 ps, +11.7 ps, +3.3 ps |
+| Port register skew | at most 50 ps | 20.7 ps at SS |
+| Clock insertion and skew | at most 350 ps and 80 ps | `clk` 295.7 ps and 51.3 ps at SS, 200.7 ps and 43.4 ps at FF; `cfg_clk` 211.4 ps and 29.5 ps at SS |
+| Forward delay `clk` to `east_clk` | within the constraints' 120 ps at SS and 85 ps at FF | 106.6 ps and 75.6 ps (`cfg_clk` 105.7 ps and 74.9 ps) |
+| Cells | about 50,000 (limit 100,000) | 55,906 at synthesis, 66,010 routed without taps and fillers (L = 4) |
+| Cell area | | 9,602 um2 of a 26,397 um2 core (sign-off) |
+| Outline | rectangle 2:1, 56% starting utilization, frozen die of 26,950 to 26,970 um2 | 232.2 x 116.1 um (26,958 um2), 56.0% starting, 64.0% routed |
 | Routing | no overflow, no DRC | no overflow; 0 router violations; sign-off drc and lvs pass |
-| SLVT share | at most 25% | 4.96% |
-| Static IR drop | within 3% per rail (2% designed, 0.25% of it for the rails) | 0.79% VDD, 0.78% VSS (sign-off, workload power); by layer group 0.768% and 0.752% in all, rails 0.089% and 0.118% |
+| SLVT share | at most 25% | 4.95% |
+| Static IR drop | within 3% per rail (2% designed, 0.25% of it for the rails) | 0.79% VDD (sign-off, workload power); by layer group 0.768% and 0.759% in all, rails 0.089% and 0.121% |
 | Power | reported | 71.93 mW at TT on the workload, 42.2 mW of it in the SRAM views (estimate) |
 | Throughput | one candidate every 128/L cycles | 32 cycles at L = 4 (`FIGURE candidate_cycles`, bench run workload) |
 | Latency | (128/L)(S N + 1) + 16 cycles | asserted on every job of every bench run |
 | Bit-exact results | against the C model | all ten bench runs pass on the RTL, the synthesized and the final netlist |
-| Coverage and mutants | 90% of lines and branches | 100% of lines, 99.35% of branches; mutants 30 of 30 and 20 of 20 killed on this run's draw |
-| Pins | east pins on their west twins' tracks and layers | 1,002 ports on their edges, 458 east pins on their west twins' tracks |
+| Coverage and mutants | 90% of lines and branches | 100% of lines, 99.35% of branches; mutants 30 of 30 and 20 of 20 killed on this run's draw (version 2: the same, with twelve runs) |
+| Pins | east pins on their west twins' tracks and layers | every port on its edge, every east pin on its west twin's track (own check) |
 | Scan | eight `clk` chains within one flip-flop, one `cfg_clk` chain | shift simulation passes through all nine |
-| Abutted pair | setup and hold >= 0 between two copies | met on the hand-off views at SS and FF on every group that crosses the abutment; worst setup +192.1 ps at SS, worst hold +63.7 ps at FF (forward data); forwarded clocks 95.9 ps and 72.4 ps on the views' arcs |
+| Abutted pair | setup and hold >= 0 between two copies | met on the hand-off views at SS and FF on every group that crosses the abutment; worst setup +162.0 ps at SS, worst hold +67.9 ps at FF (forward data); forwarded clocks 95.1 ps and 71.5 ps on the views' arcs |
 | Timing views | each arc within 5 ps of flat timing, every port with an arc | 0.00 ps in every arc class at SS, TT and FF, no port without an arc (at the constraints' loads, with no input slew) |
 
 The SRAMs have typical views only, so every timing, power and drop figure that rests on them is an
 estimate. Earlier runs and what each decided are in `runs/index.rst`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is tagged `v1.1`. Its layout is run seventh-pass: RTL 4e8bc98, flow a5de6b6, eight
-threads. `signoff run signoff/smvd.toml --release` on that layout gives SIGNOFF PASS with 29
-checks passed, the recorded figures among them.
+Release 1.2 is version 2 of the macro, built by the flow of commit f8249f9 as a functional ECO on
+the final routed database of release 1.1 (plan, Functional ECO). It is not signed off. The patched
+RTL is synthesized with the flow's settings, the cones of the six changed registers are copied into
+the database, 18 cells that fed only the old cones are swept, 125 cells go into free sites with
+every other cell locked, and only the changed nets are to be routed again before the threshold
+voltage ECO and the final stage. That detailed route has not finished in any attempt
+(`runs/eco-version2.rst`), so there are no release 1.2 views yet, and `signoff/pending` lists what
+fails with the cause.
 
-It closes what release 1.0 left open: the drop on the rails against their 0.25% design share. The
-grid now has an M5 strap near every rail end that was more than 0.7 um from a stripe of its net,
-and its stripes reach the last rail under each window bank (`runs/rail-ends.rst`). The hold repair
-at global route runs once more on the last route (`runs/sixth-pass.rst`). Release 1.0 (tag
-`v1.0`, run fifth-pass, flow 29c18df) passed sign-off with the rails at 0.446%.
-
-Every view is rebuilt from a clean checkout with
+Every view of both releases is rebuilt from a clean checkout with
 
     make signoff
 
-which runs the flow from synthesis to GDS with the timing ECO, writes the hand-off set to
-`build/smvd/views/` (GDS, abstract LEF, Liberty at SS, TT and FF with early files, netlist, SPEF
-and the SDC of both modes), runs the complete sign-off and then the own checks. On this machine
-(15 cores, eight threads) run sixth-pass took 69 minutes from an empty build folder to the final
-database and GDS, 49 of them in detailed routing at up to 26.3 GB (36 minutes on seventh-pass),
-and about 27 minutes more for the views and the sign-off run; the own checks and their fault
-inputs took 48 minutes at two threads on seventh-pass.
-The release bars are `signoff run signoff/smvd.toml --release --out build/signoff-release`.
+which runs the flow of release 1.1 from synthesis to GDS with its timing ECO, and then, side by
+side, release 1.1's hand-off views, sign-off run and own checks, and the ECO's stages, hand-off
+views, sign-off run and own checks. The views are written to `build/smvd/views/` (release 1.1) and
+`build/smvd_eco/views/` (release 1.2): GDS, abstract LEF, Liberty at SS, TT and FF with early
+files, netlist, SPEF and the SDC of both modes. `make eco-final eco-views` builds release 1.2 alone
+on an existing base. The release bars are `signoff run signoff/smvd.toml --release` and
+`signoff run signoff/smvd_eco.toml --release`, each with its own `--out`.
+
+Run times on this machine (15 cores, 47 GB, eight threads for the flow) have been:
+
+| Step | Time | Run |
+|---|---|---|
+| Synthesis to the final database and GDS of release 1.1 | 69 minutes to 1 hour 50 minutes; 2 hours 12 minutes in one clean run of a37b813 not recorded here | sixth-pass; eco-version2's base (with ECO trials beside it) |
+| of which detailed routing | 36 to 66.5 minutes at 24.9 to 26.3 GB; 86 minutes at 26.2 GB in that run | seventh-pass; eco-version2's base; sixth-pass for the memory |
+| Hand-off views of release 1.1 | 5.5 minutes; 11 minutes in that run | eco-version2's base |
+| Sign-off run of release 1.1 | 34.5 minutes at four jobs, beside the ECO; about 30 minutes in that run | eco-version2's base |
+| Own checks and seen-to-fail inputs | 48 minutes at two threads, one at a time; 25 minutes at three jobs of two threads | seventh-pass; eco-version2's base |
+| ECO stage before routing (netlists, cones, sweep, placement) | 3 to 4 minutes | eco-version2 |
+| ECO detailed route, each round | 4 to 6 minutes of pin access and 5 to 15 of the first iteration, at up to 25.5 GB | eco-version2 |
+
+## Release 1.1
+
+Release 1.1 is commit a37b813: run seventh-pass, RTL 4e8bc98, flow a5de6b6, eight threads.
+`signoff run signoff/smvd.toml --release` on that layout gave SIGNOFF PASS with 29 checks passed,
+the recorded figures among them. It closed what release 1.0 left open, the drop on the rails
+against their 0.25% design share, with an M5 strap near every rail end that was more than 0.7 um
+from a stripe of its net (`runs/rail-ends.rst`), and a last hold repair on the last global route
+(`runs/sixth-pass.rst`). Release 1.0 (commit 2f6e689, run fifth-pass, flow 29c18df) passed sign-off
+with the rails at 0.446%. A rebuild of release 1.1 from a clean checkout is not identical to run
+seventh-pass: the first global route took one fewer extra iteration, and the layout ends with
+66,010 cells in place of 66,161 (`runs/eco-version2.rst`).
 
 ## Tools
 
@@ -86,25 +117,28 @@ The test command is
 
     make ci
 
-which runs `signoff run signoff/smvd.toml --only lock,design,bench,mutants,coverage`, the flow from
-synthesis to placement, `signoff run --early` on the placed database and the floorplan check with
-its seen-to-fail input. `.ci/run` calls it on a fresh checkout; it takes about 20 minutes on
-15 cores.
+which runs `signoff run --only lock,design,bench,mutants,coverage` on both configurations (the
+ECO's on the patched copy), the flow from synthesis to placement, `signoff run --early` on the
+placed database and the floorplan check with its seen-to-fail input, side by side. `.ci/run`
+calls it on a fresh checkout; it took 15 minutes on 15 cores at c8fccf0.
 
     make signoff
 
-builds the macro to GDS from a clean checkout, with the timing ECO, and writes the hand-off views
-(about 70 minutes on eight threads, 26 GB of memory). It then runs the complete
-`signoff run` with `--record`, the own checks and their seen-to-fail inputs, and prints the
-sign-off verdict. Only SIGNOFF PASS is signed off; the own checks never change it.
+builds release 1.1 to GDS from a clean checkout, then runs release 1.1's views, sign-off run
+(with `--record`) and own checks with their seen-to-fail inputs beside the ECO's stages, views,
+sign-off run and own checks, and prints both verdicts. Only SIGNOFF PASS is signed off; the own
+checks never change it. The two sign-off runs record into `runs/signoff.csv` in turn.
 
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, global placement, chain stitching, placement repair |
 | `make cts cts_repair global_route detail_route fill eco final` | clock tree, repair, routing, fill, the timing ECO, final database, DEF, netlist, SPEF and GDS |
 | `make eco` | timing ECO on the routed database by threshold voltage alone, which moves no wire; the swaps are applied, and the fillers placed again, by `flow/fill.tcl` in a session of its own (`FINAL_SOURCE=filled` leaves the ECO out) |
-| `make eco_route` | timing ECO with new cells and a detailed route of the changed nets; not in the chain, since its detailed route passed 18 GB at four threads on the third routed database and was stopped (runs/eco-trial.rst). Its fillers now go in by `flow/fill.tcl` in a session of their own, as for `make eco`; that change has not run |
+| `make eco_route` | timing ECO with new cells and a detailed route of the changed nets; not in the chain, since its detailed route passed 18 GB at four threads on the third routed database and was stopped (runs/eco-trial.rst). Its routing procedures are shared with the functional ECO; it has not run since |
 | `make views` | the hand-off set under `build/smvd/views/`: GDS, abstract LEF, Liberty at SS, TT and FF (each with an early file for min paths), netlist, SPEF and the SDC of both modes |
+| `make eco-source eco-synth` | the patched copy of the sources under `build/smvd_eco/src`, and its synthesis |
+| `make eco-patch` | the functional ECO on release 1.1's final database: cones, sweep, placement, route of the changed nets, fill |
+| `make eco-final eco-views` | release 1.2's timing ECO, final database and GDS, and its hand-off set under `build/smvd_eco/views/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks of targets that `signoff` does not measure (`checks/`), among them the boundary arcs of the views against flat timing and two abutted copies on the views |
 | `make checks-faults` | each own check on a bad input, which it must fail |
@@ -112,5 +146,5 @@ sign-off verdict. Only SIGNOFF PASS is signed off; the own checks never change i
 | `make -C model cases` | regenerates the job vectors in `tests/cases/` |
 | `tb/run_icarus.sh` | the abutted-pair bench and the four-state reset check |
 
-Each flow stage saves a checkpoint under `build/smvd/` and is redone only when the content of its
-inputs changes. `build/` is not part of the repository.
+Each flow stage saves a checkpoint under `build/smvd/` (release 1.2 under `build/smvd_eco/`) and is
+redone only when the content of its inputs changes. `build/` is not part of the repository.
