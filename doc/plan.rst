@@ -492,8 +492,10 @@ The ECO stage (``flow/eco_patch.tcl``) works as follows:
    cells where the fillers stood.
 6. Each new flip-flop joins a shortest chain of its clock, between the two neighbours whose
    detour it lengthens least, so the chains stay within one flip-flop of each other.
-7. Only the nets whose pins changed lose their wires and are routed again, in an incremental
-   global route and a detailed route that reads their guides alone.
+7. Only the nets whose pins changed lose their wires, and they are routed again in an incremental
+   global route and a detailed route in which every net keeps its guides. A stop on a pin without
+   access point is retried with the nets around that pin taken up too. This route has not yet
+   ended clean (``runs/eco-version2.rst``).
 8. The fillers are placed again, and the result goes through the threshold voltage ECO and the
    final stage of the flow, in the ECO's own build folder.
 

@@ -158,9 +158,11 @@ wire length within 0.1%.
        first iteration, but the violations went 3,612, 1,486, 1,411, 1,296, 1,284 and then stayed at
        1,283 from the fifth to the ninth iteration; stopped by us
    * - f8249f9 (every net keeps its guides)
-     - 3 at this record
+     - 3
      - the first two rounds stopped on ``status_jobs[0]/SE`` and ``q[113]/SE`` as before; the
-       third was still routing when this record was written, and stops with the session
+       third passed the first iteration, and the violations went 2,320, 951, 909, 803, 799 and
+       stayed near 790 up to the 64th iteration; the stage ended with 790 router violations after
+       50 minutes
 
 Each round took 4 to 6 minutes of pin access at eight threads and up to 25.5 GB. The pins that
 stop the router are the scan inputs and scan enables of SDFHx1 flip-flops, M2 shapes along the
@@ -168,6 +170,18 @@ cell's lower edge, on nets that the ECO did not touch. Two of the three have no 
 3 um. The router takes such a net up to clear a violation near the changed wires and then finds
 no access to the pin among the fixed wires around it. Taking up the nets of the cells around a
 stuck pin let the next round pass that pin, each time.
+
+The 790 violations left by the last flow are 522 shorts, 151 end-of-line keep-outs, 66 metal
+spacings and 51 cut and end-of-line spacings. The shorts lie between new nets and untouched ones
+(``eco_net_81`` against ``net2536`` 20 times, for example), and the spacings between the supply
+rails and the clock forward and trunk nets near the west edge. So the router, left to route the
+changed nets among fixed wires, neither reaches every pin nor clears the shorts that it makes.
+
+Next, the patched database is to be routed in full from its guides, as the base flow's detailed
+route does (36 to 66 minutes, no violation left on every run so far). That keeps the placement,
+tree and cells of release 1.1, but routes every net again, so the goal on nets routed again
+(300) would be missed and stand in the pending list with its figure. It could not start in this
+session's time.
 
 Not checked
 -----------

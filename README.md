@@ -18,8 +18,9 @@ review), and the runs that decided something are in `runs/`.
 
 Release 1.2 is not signed off. Its change, bench and ECO stage are in place, the placed database
 matches the resynthesized netlist in the sign-off command's equivalence check, and its function
-checks pass, but the detailed route of the changed nets stopped on scan pins of untouched
-flip-flops in every attempt so far (`runs/eco-version2.rst`). The RTL of version 1 is frozen at
+checks pass, but the detailed route of the changed nets either stopped on scan pins of untouched
+flip-flops or, in the last flow, left 790 violations, mostly shorts against untouched nets
+(`runs/eco-version2.rst`). The RTL of version 1 is frozen at
 4e8bc98 and the die at 232.2 by 116.1 um. Version 2 adds the sticky `STATUS.conflict` bit and reads
 version 2 in `ID` (interface, Slot reuse and Versions). Its change lives as patches in `eco/`,
 which make applies to a copy, so `rtl/`, `tb/` and the flow of release 1.1 stay as they were and
@@ -65,9 +66,9 @@ the final routed database of release 1.1 (plan, Functional ECO). It is not signe
 RTL is synthesized with the flow's settings, the cones of the six changed registers are copied into
 the database, 18 cells that fed only the old cones are swept, 125 cells go into free sites with
 every other cell locked, and only the changed nets are to be routed again before the threshold
-voltage ECO and the final stage. That detailed route has not finished in any attempt
+voltage ECO and the final stage. That detailed route has not ended clean in any flow
 (`runs/eco-version2.rst`), so there are no release 1.2 views yet, and `signoff/pending` lists what
-fails with the cause.
+fails with the cause. A full route of the patched database is the next step.
 
 Every view of both releases is rebuilt from a clean checkout with
 
