@@ -11,7 +11,8 @@ ECO_DESIGN    = $(ECO_OUT)/design.json
 ECO_SIGNOFF  ?= signoff/smvd_eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/smvd_eco
 ECO_CHECK_OUT ?= build/checks-eco
-ECO_PATCH_VARS = $(ECO_VARS) FILL_CELLS
+ECO_ROUTE    ?= full
+ECO_PATCH_VARS = $(ECO_VARS) FILL_CELLS ECO_ROUTE
 
 .PHONY: eco-source eco-synth eco-patch eco-final eco-views eco-picture
 
@@ -59,7 +60,7 @@ $(ECO_OUT)/stamps/eco_patch: $(ECO_OUT)/synth.v $(ECO_OUT)/generic.v FORCE
 
 $(ECO_OUT)/filled.odb: $(ECO_OUT)/stamps/eco_patch
 	@mkdir -p $(ECO_OUT)/logs
-	OUT=$(ECO_OUT) ECO_BASE=$(OUT) openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch.log flow/eco_patch.tcl \
+	OUT=$(ECO_OUT) ECO_BASE=$(OUT) ECO_ROUTE=$(ECO_ROUTE) openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch.log flow/eco_patch.tcl \
 	  > $(ECO_OUT)/logs/eco_patch.out 2>&1 || { tail -40 $(ECO_OUT)/logs/eco_patch.out; exit 1; }
 	OUT=$(ECO_OUT) FILL_INPUT=$(ECO_OUT)/patched.odb FILL_SWAPS= FILL_OUTPUT=$@ \
 	  openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch_fill.log flow/fill.tcl \

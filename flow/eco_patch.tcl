@@ -525,7 +525,28 @@ close $file
 write_db $out/eco_placed.odb
 
 global_route -end_incremental -congestion_report_file $out/eco_patch_congestion.rpt
-set changes [concat $changes [route_changed $touched $out/eco_patch_drc.rpt all]]
+# ECO_ROUTE "changed" routes the changed nets around the wires of all others (route_changed). On
+# this ECO that never ended clean: after the router's stops on pins without access, 790 violations
+# stayed after 64 iterations, most of them shorts between new nets on M6 and untouched wires, and
+# 133 between untouched nets that the router had taken up (runs/eco-version2.rst). ECO_ROUTE
+# "full" takes every signal wire away and routes the whole block again from its guides: the base's
+# guides for unchanged nets and the incremental global route's for the changed ones. Placement and
+# clock tree cells stay, every wire may move.
+if {$::env(ECO_ROUTE) eq "full"} {
+  set signal_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set signal_nets [$net getName] $net
+    }
+  }
+  destroy_wires $signal_nets
+  puts "eco: every signal wire taken away ([dict size $signal_nets] nets), full detailed route"
+  detailed_route -output_drc $out/eco_patch_drc.rpt -save_guide_updates -verbose 1
+} elseif {$::env(ECO_ROUTE) eq "changed"} {
+  set changes [concat $changes [route_changed $touched $out/eco_patch_drc.rpt all]]
+} else {
+  error "ECO_ROUTE is '$::env(ECO_ROUTE)', and only full or changed are known"
+}
 set violations [detailed_route_num_drvs]
 lappend changes router_violations $violations
 check_antennas
