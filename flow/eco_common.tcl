@@ -156,3 +156,150 @@ proc route_changed {touched drc_report {keep changed}} {
   }
   return $rounds
 }
+
+# Wires of the nets that an ECO leaves alone, held while the changed nets are routed. The router
+# may take up and route again any net that has wires of its own, and on this block it then left
+# shorts between untouched nets. Each held net is made special, with its shapes as special wires
+# that the router only routes around, and its own wire is detached and kept. release_wires puts
+# every held net back as it was. Nets without a wire are held too, so that the router routes
+# nothing but the changed nets. Returns the held nets, with the count of shapes in the last entry.
+proc hold_wires {touched} {
+  set block [ord::get_db_block]
+  set held {}
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    set swire NULL
+    if {$wire ne "NULL"} {
+      set swire [odb::dbSWire_create $net ROUTED]
+      set paths [odb::dbWirePathItr]
+      $paths begin $wire
+      set path [odb::dbWirePath]
+      set item [odb::dbWirePathShape]
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+          set shape [$item cget -shape]
+          if {[$shape isVia]} {
+            set point [$item cget -point]
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+          } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+              [$shape xMax] [$shape yMax] NONE
+          }
+          incr shapes
+        }
+      }
+      $wire detach
+    }
+    $net setSpecial
+    dict set held [$net getName] [list $net $wire $swire]
+  }
+  puts "eco: [dict size $held] nets held, $shapes shapes"
+  return $held
+}
+
+proc release_wires {held} {
+  dict for {name entry} $held {
+    lassign $entry net wire swire
+    if {$swire ne "NULL"} {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {$wire ne "NULL"} {
+      $wire attach $net
+    }
+  }
+}
+
+# Untouched nets that the router's violation report names, next to a net that it routes. A
+# violation between a routed net and a held one needs the held one routed again too.
+proc nets_in_violations {drc_report routed} {
+  set block [ord::get_db_block]
+  set nets {}
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  foreach {line srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    set names {}
+    foreach word [regexp -all -inline {\S+} $srcs] {
+      if {[string match net:* $word]} {
+        lappend names [string range $word 4 end]
+      }
+    }
+    set near 0
+    foreach name $names {
+      if {[dict exists $routed $name]} {
+        set near 1
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![dict exists $routed $name] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $name $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Detailed route of the changed nets with the wires of every other net held (hold_wires). Where
+# the router stops on a pin without access (DRT-1231) or leaves violations against held nets,
+# the nets it names are routed again with the changed ones in the next round, as long as the
+# nets routed stay within the budget. Returns the figures of the rounds; the routed nets are in
+# the caller's variable named by routed_var.
+proc route_held {touched drc_report budget routed_var} {
+  upvar $routed_var routed
+  set block [ord::get_db_block]
+  set routed $touched
+  set rounds {}
+  for {set round 1} {1} {incr round} {
+    set held [hold_wires $routed]
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set messages [utl::teeStringEnd]
+    release_wires $held
+    set more {}
+    if {$failed} {
+      foreach line [split $messages\n$message "\n"] {
+        if {[string match *DRT-1231* $line]} {
+          set more [dict merge $more [nets_named $line 1]]
+        }
+      }
+      if {[dict size $more] == 0} {
+        error $message
+      }
+    } else {
+      set violations [detailed_route_num_drvs]
+      lappend rounds eco_route_round${round}_violations $violations
+      if {$violations == 0} {
+        break
+      }
+      set more [nets_in_violations $drc_report $routed]
+    }
+    foreach name [dict keys $more] {
+      if {[dict exists $routed $name]} {
+        dict unset more $name
+      }
+    }
+    set total [expr {[dict size $routed] + [dict size $more]}]
+    if {[dict size $more] == 0 || $total > $budget} {
+      puts "eco: round $round leaves the route unfinished; [dict size $more] more nets would make $total (budget $budget)"
+      break
+    }
+    puts "eco: round $round, routed again with the changed nets: [dict keys $more]"
+    lappend rounds eco_route_round${round}_nets_added [dict size $more]
+    destroy_wires [dict merge $more $routed]
+    set routed [dict merge $routed $more]
+  }
+  return $rounds
+}

@@ -542,10 +542,13 @@ if {$::env(ECO_ROUTE) eq "full"} {
   destroy_wires $signal_nets
   puts "eco: every signal wire taken away ([dict size $signal_nets] nets), full detailed route"
   detailed_route -output_drc $out/eco_patch_drc.rpt -save_guide_updates -verbose 1
+} elseif {$::env(ECO_ROUTE) eq "held"} {
+  set changes [concat $changes [route_held $touched $out/eco_patch_drc.rpt $::env(ECO_ROUTE_BUDGET) routed]]
+  lappend changes eco_nets_routed [dict size $routed]
 } elseif {$::env(ECO_ROUTE) eq "changed"} {
   set changes [concat $changes [route_changed $touched $out/eco_patch_drc.rpt all]]
 } else {
-  error "ECO_ROUTE is '$::env(ECO_ROUTE)', and only full or changed are known"
+  error "ECO_ROUTE is '$::env(ECO_ROUTE)', and only full, held or changed are known"
 }
 set violations [detailed_route_num_drvs]
 lappend changes router_violations $violations
