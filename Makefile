@@ -128,6 +128,7 @@ ci-function:
 ci-eco-function:
 	$(MAKE) --no-print-directory eco-source
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff-ci-eco
+	$(MAKE) --no-print-directory eco-internal eco-internal-fault
 
 ci-flow:
 	$(MAKE) place

@@ -602,18 +602,39 @@ status read, and adds two runs:
        last; a beat on the edge of the result transfer and one edge before it; the slots of a
        malformed job and of a descriptor dropped on overflow; beats for the other copy; the clear
        with all three sticky bits set, a reload after ``CONTROL`` bit 0 first reads 0, and clears
-       back to back
+       back to back. Last, a reload and the first beat of a descriptor dropped on overflow are kept
+       at one edge, one edge later at each pass of a clear, until they survive it
    * - ``conflict_reset``
-     - as ``chain_pos`` 0: a core reset in mid-traffic with a conflict set and reads straddling the
-       release; two register-port resets with reads held across the release; a clear across a core
-       reset, with the host waiting for ``CONTROL`` bit 0 and without; a clear written during a
-       core reset that completes after it
+     - as ``chain_pos`` 0: a reload kept at the edge where a core reset clears the readies, with
+       ``conflict`` read as 0 after the release; a core reset in mid-traffic with a conflict set
+       and reads straddling the release; two register-port resets with reads held across the
+       release; a clear across a core reset, with the host waiting for ``CONTROL`` bit 0 and
+       without; a clear written during a core reset that completes after it
+
+The internal clear and the edge where the readies clear cannot be seen at the ports, so the clear
+pass in ``conflict`` uses ``overflow`` as its reference. The dropped descriptor sets it at the edge
+that keeps its first beat, so at every pass both bits must read the same after the clear. The
+passes start before the ``CONTROL`` write, and the first one whose bits survive has its beats on
+the clear edge. That edge must lie after the write completes and before the first read of
+``CONTROL`` bit 0 as 0. In our runs it is the eighth clk edge after the cfg_clk edge that
+completes the write.
+
+The bench may not reach inside the design, and gatesim runs it on flattened netlists. The internal
+view of both rows is therefore a separate build. ``make eco-internal`` builds the same bench with
+``tb/smvd_tb_internal.sv`` bound into it and runs ``conflict`` and ``conflict_reset``. The bound module samples ``status_conflict``,
+``status_clear`` and the logic reset of the sequencer between edges. For each beat that these two
+tests keep on a slot in use, it requires ``status_conflict`` to be 1 after the beat's edge and,
+when the readies clear at that edge, 0 after the edge that follows. Each run fails unless one of its
+beats fell on the clear edge or on the edge where the readies clear.
 
 Known weaknesses of the bench:
 
-* Two rows of the Slot reuse table have no test: a beat on the edge of the internal clear, which
-  cannot be seen at the ports, and a beat on the edge where a core reset clears the readies, after
-  which the reset clears the bit at the next edge.
+* The sign-off runs judge a beat on the clear edge only against ``overflow``, so a clear that
+  wins over the set of all three sticky bits alike would pass them. A beat on the edge where the
+  readies clear is seen only through ``conflict`` reading 0 after the release, so a copy of the RTL
+  in which that edge does not set the bit passes every sign-off run. Both rows are checked in full
+  by ``tb/run_internal.sh``, which CI runs as ``make eco-internal``. Its bad input, ``make
+  eco-internal-fault``, is a copy of the RTL in which the clear wins over the set, and it must fail.
 
 * The write fence cannot be seen at the ports. A job issues at least three cycles after its last
   descriptor beat and at a slot boundary, and the banks are idle in the last two cycles of every

@@ -1,3 +1,31 @@
+diff -ruN a/tb/run_internal.sh b/tb/run_internal.sh
+--- a/tb/run_internal.sh
++++ b/tb/run_internal.sh
+@@ -0,0 +1,24 @@
++#!/bin/sh
++# Conflict runs with the sequencer's status bit in view, outside the sign-off bench; run from the project's root
++src="$(dirname "$0")/.."
++out="${INTERNAL_OUT:-build/tb/internal}"
++cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
++mkdir -p "$out"
++
++if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir "$out/obj" --top-module smvd_tb -o bench \
++    "$src/tb/smvd_tb.sv" "$src/tb/smvd_tb_internal.sv" "$src"/rtl/*.v "$src"/sim/*.v "$cells" > "$out/build.log" 2>&1; then
++  echo "internal: does not build, see $out/build.log"
++  exit 1
++fi
++
++status=0
++for test in conflict conflict_reset; do
++  "$out/obj/bench" +test=$test +period_ns=1 > "$out/$test.log" 2>&1
++  grep -E "^internal:|BENCH (PASS|FAIL)" "$out/$test.log"
++  if grep -q "BENCH FAIL" "$out/$test.log" || ! grep -q "BENCH PASS" "$out/$test.log"; then
++    echo "$test: failed, see $out/$test.log"
++    status=1
++  fi
++done
++
++exit $status
 diff -ruN a/tb/smvd_pair_tb.v b/tb/smvd_pair_tb.v
 --- a/tb/smvd_pair_tb.v
 +++ b/tb/smvd_pair_tb.v
@@ -53,7 +81,7 @@ diff -ruN a/tb/smvd_tb_agents.svh b/tb/smvd_tb_agents.svh
    int lanes = 4;
    int slot_cycles = 32;
  
-@@ -122,6 +123,13 @@
+@@ -122,6 +123,16 @@
    longint last_window_edge = -1;
    longint last_own_descriptor_edge = -1;
  
@@ -64,10 +92,13 @@ diff -ruN a/tb/smvd_tb_agents.svh b/tb/smvd_tb_agents.svh
 +  bit     own_descriptor_closed = 1'b1;
 +  longint result_transfer_edge = -1;
 +
++  // Edges at which a kept beat hit a slot in use, so that conflict must be set there
++  longint conflict_set_edges[$];
++
    // East scoreboards
    east_window_t     east_window_expect[$];
    east_original_t   east_original_expect[$];
-@@ -170,6 +178,7 @@
+@@ -170,6 +181,7 @@
    real    status_answer_ns = -1.0;
    int     status_edges_after = 0;
    longint status_fresh_edge = NEVER;
@@ -75,7 +106,7 @@ diff -ruN a/tb/smvd_tb_agents.svh b/tb/smvd_tb_agents.svh
  
    function automatic bit core_quiet_edge(input longint at_edge);
      return at_edge >= core_fall + 3 && at_edge <= core_rise + 3;
-@@ -281,6 +290,7 @@
+@@ -281,6 +293,7 @@
      result_waiting = 1'b0;
      result_seen = 1'b0;
      results_since_clear++;
@@ -83,7 +114,7 @@ diff -ruN a/tb/smvd_tb_agents.svh b/tb/smvd_tb_agents.svh
      own_outstanding--;
      slot_window_users[entry.window_slot]--;
      slot_original_users[entry.original_slot]--;
-@@ -416,6 +426,8 @@
+@@ -416,6 +429,8 @@
        east_window_expect.push_back(beat);
        window_accepted++;
        last_window_edge = cycle;
@@ -92,7 +123,7 @@ diff -ruN a/tb/smvd_tb_agents.svh b/tb/smvd_tb_agents.svh
      end
  
      if (org_valid && org_ready) begin
-@@ -426,6 +438,8 @@
+@@ -426,6 +441,8 @@
        beat.data = org_data;
        east_original_expect.push_back(beat);
        original_accepted++;
@@ -101,7 +132,7 @@ diff -ruN a/tb/smvd_tb_agents.svh b/tb/smvd_tb_agents.svh
      end
  
      if (dsc_valid && dsc_ready) begin
-@@ -440,6 +454,12 @@
+@@ -440,6 +457,12 @@
  
        if (dsc_data !== descriptor_current.data || dsc_last !== descriptor_current.last)
          fail("bench descriptor bookkeeping lost a beat");
@@ -114,7 +145,7 @@ diff -ruN a/tb/smvd_tb_agents.svh b/tb/smvd_tb_agents.svh
        if (dsc_last && dsc_inst == chain_pos) begin
          last_own_descriptor_edge = cycle;
          if (descriptor_current.expect_result) begin
-@@ -726,6 +746,8 @@
+@@ -726,6 +749,8 @@
    always @(posedge clk) begin
      if (cycle == core_rise + status_idle_edges)
        status_answer_ns = $realtime;
@@ -123,7 +154,7 @@ diff -ruN a/tb/smvd_tb_agents.svh b/tb/smvd_tb_agents.svh
      if (cycle >= 3) begin
        monitor_core_reset();
        monitor_result();
-@@ -765,6 +787,7 @@
+@@ -765,6 +790,7 @@
    longint      cfg_next_id = 0;
    logic [31:0] cfg_result [longint];
    longint      cfg_when [longint];
@@ -131,7 +162,7 @@ diff -ruN a/tb/smvd_tb_agents.svh b/tb/smvd_tb_agents.svh
    bit          cfg_done [longint];
    bit          cfg_lost [longint];
    string       cfg_message [longint];
-@@ -802,7 +825,7 @@
+@@ -802,7 +828,7 @@
      if (!address[7])
        return 32'd0;
      case (address[6:0])
@@ -140,7 +171,7 @@ diff -ruN a/tb/smvd_tb_agents.svh b/tb/smvd_tb_agents.svh
        7'h01: return 32'd1;
        7'h04: return neighbour_scratch;
        default: return 32'd0;
-@@ -907,11 +930,22 @@
+@@ -907,11 +933,22 @@
    endfunction
  
    // Status at rest, read after the 16-cycle sampling age
@@ -165,7 +196,7 @@ diff -ruN a/tb/smvd_tb_agents.svh b/tb/smvd_tb_agents.svh
    endfunction
  
    // Concurrent register traffic: scratch patterns on both copies and a JOBS age check
-@@ -948,6 +982,7 @@
+@@ -948,6 +985,7 @@
            fail($sformatf("JOBS reads %08h, not a count of the last 16 cfg_clk cycles (%s)", cfg_rdata, cfg_message[cfg_current.id]));
          cfg_result[cfg_current.id] = cfg_rdata;
          cfg_when[cfg_current.id] = cfg_cycle;
@@ -173,6 +204,84 @@ diff -ruN a/tb/smvd_tb_agents.svh b/tb/smvd_tb_agents.svh
          cfg_done[cfg_current.id] = 1'b1;
          cfg_pending = 1'b0;
          cfg_accesses++;
+diff -ruN a/tb/smvd_tb_internal.sv b/tb/smvd_tb_internal.sv
+--- a/tb/smvd_tb_internal.sv
++++ b/tb/smvd_tb_internal.sv
+@@ -0,0 +1,74 @@
++// Internal view of the conflict bit, bound into smvd_tb by tb/run_internal.sh
++module smvd_tb_internal (
++  input clk,
++  input logic_reset_n,
++  input status_clear,
++  input status_conflict
++);
++
++  // Sampled between edges, where the bench's cycle names the coming edge
++  bit conflict_after [longint];
++  bit clear_at [longint];
++  bit reset_at [longint];
++  int checked = 0;
++  int on_clear = 0;
++  int on_reset = 0;
++
++  function automatic void check_edge(input longint at_edge);
++    bit readies_clear;
++    string event_text;
++
++    // Readies clear at this edge when the logic resets at the next one
++    readies_clear = reset_at[at_edge + 1] && !reset_at[at_edge];
++    event_text = "";
++    if (clear_at[at_edge])
++      event_text = " with the internal clear";
++    if (readies_clear)
++      event_text = " where a core reset clears the readies";
++
++    if (clear_at[at_edge]) begin
++      on_clear++;
++      $display("internal: reload kept at clk edge %0d with the internal clear; status_conflict %b before it, %b after",
++               at_edge, conflict_after[at_edge - 1], conflict_after[at_edge]);
++    end
++    if (readies_clear) begin
++      on_reset++;
++      $display("internal: reload kept at clk edge %0d where the readies clear; status_conflict %b before it, %b after, %b after the logic reset",
++               at_edge, conflict_after[at_edge - 1], conflict_after[at_edge], conflict_after[at_edge + 1]);
++    end
++
++    if (!conflict_after[at_edge])
++      smvd_tb.fail($sformatf("status_conflict is 0 after clk edge %0d, at which a reload of a slot in use was kept%s",
++                             at_edge, event_text));
++    if (readies_clear && conflict_after[at_edge + 1])
++      smvd_tb.fail($sformatf("status_conflict is still 1 after clk edge %0d, at which the core logic resets", at_edge + 1));
++  endfunction
++
++  always @(negedge clk) begin
++    longint now;
++    now = smvd_tb.cycle;
++    conflict_after[now - 1] = status_conflict;
++    clear_at[now] = status_clear;
++    reset_at[now] = !logic_reset_n;
++    while (checked < smvd_tb.conflict_set_edges.size() && smvd_tb.conflict_set_edges[checked] + 2 <= now) begin
++      check_edge(smvd_tb.conflict_set_edges[checked]);
++      checked++;
++    end
++  end
++
++  // Each run must have reached its edge
++  final begin
++    if (smvd_tb.test_name == "conflict" && on_clear == 0)
++      $display("BENCH FAIL conflict: no reload was kept at the edge of the internal clear");
++    if (smvd_tb.test_name == "conflict_reset" && on_reset == 0)
++      $display("BENCH FAIL conflict_reset: no reload was kept at the edge where a core reset clears the readies");
++  end
++
++endmodule
++
++bind smvd_tb smvd_tb_internal internal_view (
++  .clk(clk),
++  .logic_reset_n(dut.u_sequencer.rst_n),
++  .status_clear(dut.u_sequencer.status_clear),
++  .status_conflict(dut.u_sequencer.status_conflict)
++);
 diff -ruN a/tb/smvd_tb_runs.svh b/tb/smvd_tb_runs.svh
 --- a/tb/smvd_tb_runs.svh
 +++ b/tb/smvd_tb_runs.svh
@@ -232,7 +341,7 @@ diff -ruN a/tb/smvd_tb_runs.svh b/tb/smvd_tb_runs.svh
      reg_expect(8'h81, 32'd1, 32'hffff_ffff, "neighbour STATUS");
      reg_write(8'h84, 32'h0f0f_f0f0);
      reg_expect(8'h84, 32'h0f0f_f0f0, 32'hffff_ffff, "neighbour SCRATCH");
-@@ -752,6 +752,717 @@
+@@ -752,6 +752,810 @@
      wait_jobs();
    endtask
  
@@ -284,7 +393,10 @@ diff -ruN a/tb/smvd_tb_runs.svh b/tb/smvd_tb_runs.svh
 +    wait_jobs();
 +  endtask
 +
-+  // CONTROL polled back to back; each poll returns at the falling cfg_clk edge after its acknowledge
++  // CONTROL polled back to back; each poll returns at the falling cfg_clk edge after its acknowledge.
++  // The first clk edge after the read that returns bit 0 as 0 is kept in control_clear_edge.
++  longint control_clear_edge = -1;
++
 +  task automatic wait_control_clear(input string when);
 +    logic [31:0] value;
 +    longint id;
@@ -301,6 +413,7 @@ diff -ruN a/tb/smvd_tb_runs.svh b/tb/smvd_tb_runs.svh
 +      if (polls > 40)
 +        fail($sformatf("CONTROL bit 0 still reads 1 after 40 reads %s", when));
 +    end while (value[0]);
++    control_clear_edge = cfg_when_clk[id];
 +  endtask
 +
 +  // Clear of the sticky bits and JOBS, done once CONTROL bit 0 reads 0
@@ -387,6 +500,64 @@ diff -ruN a/tb/smvd_tb_runs.svh b/tb/smvd_tb_runs.svh
 +      status_expect(1'b0, 1'b0, 1'b0, 0, {"cleared after ", what});
 +      cfg_settle();
 +    end
++  endtask
++
++  // Clear against a reload kept at the same edge. The clear edge cannot be seen at the ports, so each
++  // pass also keeps the first beat of a descriptor dropped on overflow at that edge, and the two bits
++  // must come through the clear alike. The beats move one edge later at each pass, from before the
++  // write until the first pass in which they survive, which is the pass that lands on the clear edge.
++  task automatic clear_edge_sweep(input int plain, input int crossed);
++    longint anchor;
++    longint target;
++    longint write;
++    longint id;
++    logic [31:0] value;
++    bit kept;
++
++    hold_job(plain);
++    hold_job(crossed);
++    kept = 1'b0;
++    for (int lead = 1; lead <= 40 && !kept; lead++) begin
++      cfg_settle();
++      @(negedge cfg_clk);
++      anchor = cycle;
++      write = cfg_push(1'b1, own_register(3), 32'd1, 1'b0, 32'd0, 32'd0, "clear against a reload", 0);
++      target = anchor + lead;
++      before_edge(target);
++      reload_window(chain_pos, plain, lead % 4, 20 + lead);
++      push_descriptor(2, 1'b0, 1'b0, 0, 0);
++      wait_west_idle();
++      check_beat_edge("window beat", window_kept_edge, target);
++      check_beat_edge("first beat of the dropped descriptor", own_descriptor_edges[0], target);
++      conflict_set_edges.push_back(target);
++
++      wait_control_clear("after a clear against a reload");
++      results_since_clear = 0;
++      id = cfg_push(1'b0, own_register(1), 32'd0, 1'b0, 32'd0, 32'd0, "STATUS after a clear against a reload", 20);
++      while (!cfg_done[id])
++        @(negedge cfg_clk);
++      value = cfg_result[id];
++      if (value[31:5] !== 27'd0 || value[3] !== 1'b0 || value[1:0] !== {1'b1, chain_pos})
++        fail($sformatf("STATUS reads %08h after a clear against a reload, expected busy and no malformed job", value));
++      if (value[4] !== value[2])
++        fail($sformatf("STATUS reads %08h after a reload and a dropped descriptor kept at clk edge %0d, between a CONTROL write completed before edge %0d and its first read of bit 0 as 0 before edge %0d; conflict and overflow must come through the clear alike",
++                       value, target, cfg_when_clk[write], control_clear_edge));
++      kept = value[4];
++
++      // The clear is done after the write completes and before the first read of bit 0 as 0
++      if (kept && (target < cfg_when_clk[write] || target >= control_clear_edge))
++        fail($sformatf("beats kept at clk edge %0d survive a clear whose CONTROL write completed before edge %0d and whose first read of bit 0 as 0 completed before edge %0d",
++                       target, cfg_when_clk[write], control_clear_edge));
++      if (kept)
++        $display("conflict: reload and dropped descriptor kept at clk edge %0d set both bits through the clear; the CONTROL write completed before edge %0d",
++                 target, cfg_when_clk[write]);
++    end
++    if (!kept)
++      fail("no pass of the clear sweep kept its beats; the clear edge was not reached");
++    release_jobs();
++    clear_sticky();
++    status_expect(1'b0, 1'b0, 1'b0, 0, "after the clear sweep");
++    cfg_settle();
 +  endtask
 +
 +  // Second copy of the pair, so that both chain positions meet the conflict logic across the two runs
@@ -565,6 +736,8 @@ diff -ruN a/tb/smvd_tb_runs.svh b/tb/smvd_tb_runs.svh
 +    clear_sticky();
 +    status_expect(1'b0, 1'b0, 1'b0, 0, "after the clears written back to back");
 +    cfg_settle();
++
++    clear_edge_sweep(plain, crossed);
 +  endtask
 +
 +  // Core reset pin, between clk edges
@@ -924,6 +1097,34 @@ diff -ruN a/tb/smvd_tb_runs.svh b/tb/smvd_tb_runs.svh
 +    release_jobs();
 +  endtask
 +
++  // Reload kept at the edge where a core reset clears the readies. The bit set there is cleared at the
++  // next edge with the rest of the core, so the ports show only that nothing is left after the release.
++  task automatic reset_edge_reload();
++    longint target;
++
++    hold_job(0);
++    status_expect_conflict(1'b1, 1'b0, 1'b0, 1'b0, results_since_clear, "before a reload on the edge where a core reset clears the readies");
++    cfg_settle();
++    target = cycle + 8;
++    before_edge(target - 1);
++    core_pin_low();
++    before_edge(target);
++    reload_window(chain_pos, 0, 2, 33);
++    wait_west_idle();
++    check_beat_edge("window beat", window_kept_edge, target);
++    if (target != core_fall + 2)
++      fail($sformatf("bench took the reload at clk edge %0d, the readies clear at edge %0d", target, core_fall + 2));
++    conflict_set_edges.push_back(target);
++
++    while (cycle <= core_fall + 5)
++      @(posedge clk);
++    res_hold = 1'b0;
++    #(period_ns * 0.4);
++    core_pin_high();
++    status_expect(1'b0, 1'b0, 1'b0, 0, "after a core reset with a reload on the edge where the readies clear");
++    cfg_settle();
++  endtask
++
 +  task automatic run_conflict_reset();
 +    load_set("sizes");
 +    for (int j = 0; j < 4; j++)
@@ -938,6 +1139,7 @@ diff -ruN a/tb/smvd_tb_runs.svh b/tb/smvd_tb_runs.svh
 +    cfg_settle();
 +    release_jobs();
 +
++    reset_edge_reload();
 +    conflict_core_reset();
 +    conflict_register_reset(1'b0);
 +    conflict_register_reset(1'b1);

@@ -14,13 +14,29 @@ ECO_CHECK_OUT ?= build/checks-eco
 ECO_ROUTE    ?= full
 ECO_PATCH_VARS = $(ECO_VARS) FILL_CELLS ECO_ROUTE
 
-.PHONY: eco-source eco-synth eco-patch eco-final eco-views eco-picture
+.PHONY: eco-source eco-synth eco-patch eco-final eco-views eco-picture eco-internal eco-internal-fault
 
 eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_OUT)/synth.v
 eco-patch: $(ECO_OUT)/filled.odb
 eco-final: $(ECO_OUT)/final.gds
 eco-picture: runs/layout-eco.png
+
+# The two conflict runs with the sequencer's status bit in view, which the sign-off bench may not reach
+eco-internal: $(ECO_DESIGN)
+	INTERNAL_OUT=$(ECO_OUT)/internal sh $(ECO_SRC)/tb/run_internal.sh
+
+# Its bad input: a copy in which the clear wins over a conflict set at the same edge, which must fail
+eco-internal-fault: $(ECO_DESIGN)
+	rm -rf $(ECO_OUT)/internal-fault
+	mkdir -p $(ECO_OUT)/internal-fault
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/sim $(ECO_SRC)/tb $(ECO_OUT)/internal-fault/
+	sed -i 's/status_conflict <= (status_conflict & ~status_clear) | conflict_now;/status_conflict <= (status_conflict | conflict_now) \& ~status_clear;/' \
+	  $(ECO_OUT)/internal-fault/rtl/smvd_sequencer.v
+	! cmp -s $(ECO_SRC)/rtl/smvd_sequencer.v $(ECO_OUT)/internal-fault/rtl/smvd_sequencer.v
+	if INTERNAL_OUT=$(ECO_OUT)/internal-fault/build sh $(ECO_OUT)/internal-fault/tb/run_internal.sh; then \
+	  echo "eco-internal-fault: the internal runs passed a clear that wins over the set"; exit 1; \
+	else echo "eco-internal-fault: failed as it must"; fi
 
 # The rules below are the base build's. In the sub-makes that run in the ECO's folder, OUT is
 # $(ECO_OUT), and backend.mk's rules for the same files apply.
