@@ -635,6 +635,8 @@ Known weaknesses of the bench:
   in which that edge does not set the bit passes every sign-off run. Both rows are checked in full
   by ``tb/run_internal.sh``, which CI runs as ``make eco-internal``. Its bad input, ``make
   eco-internal-fault``, is a copy of the RTL in which the clear wins over the set, and it must fail.
+  Three of the new checks have not been seen to fail: the clear edge outside its allowed window,
+  no pass of the clear surviving, and the internal build's check that a beat fell on the edge.
 
 * The write fence cannot be seen at the ports. A job issues at least three cycles after its last
   descriptor beat and at a slot boundary, and the banks are idle in the last two cycles of every
