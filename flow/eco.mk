@@ -12,7 +12,7 @@ ECO_SIGNOFF  ?= signoff/smvd_eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/smvd_eco
 ECO_CHECK_OUT ?= build/checks-eco
 ECO_ROUTE    ?= full
-ECO_PATCH_VARS = $(ECO_VARS) FILL_CELLS ECO_ROUTE
+ECO_PATCH_VARS = $(ECO_VARS) FILL_CELLS ECO_ROUTE MAX_WIRE_LENGTH_UM SLEW_MARGIN_PCT CAP_MARGIN_PCT
 
 .PHONY: eco-source eco-synth eco-patch eco-final eco-views eco-picture eco-internal eco-internal-fault
 

@@ -162,7 +162,8 @@ proc route_changed {touched drc_report {keep changed}} {
 # shorts between untouched nets. Each held net is made special, with its shapes as special wires
 # that the router only routes around, and its own wire is detached and kept. release_wires puts
 # every held net back as it was. Nets without a wire are held too, so that the router routes
-# nothing but the changed nets. Returns the held nets, with the count of shapes in the last entry.
+# nothing but the changed nets. Held nets keep no guides, since the router stops on the guides of a
+# special net (DRT-0218). Returns the held nets, with the count of shapes in the last entry.
 proc hold_wires {touched} {
   set block [ord::get_db_block]
   set held {}
@@ -198,8 +199,15 @@ proc hold_wires {touched} {
       }
       $wire detach
     }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    $net clearGuides
     $net setSpecial
-    dict set held [$net getName] [list $net $wire $swire]
+    dict set held [$net getName] [list $net $wire $swire $guides]
   }
   puts "eco: [dict size $held] nets held, $shapes shapes"
   return $held
@@ -207,11 +215,15 @@ proc hold_wires {touched} {
 
 proc release_wires {held} {
   dict for {name entry} $held {
-    lassign $entry net wire swire
+    lassign $entry net wire swire guides
     if {$swire ne "NULL"} {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    }
     if {$wire ne "NULL"} {
       $wire attach $net
     }

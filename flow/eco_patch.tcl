@@ -488,6 +488,50 @@ dict for {k chain} $chains {
 }
 close $listing
 
+# Repeaters on the new nets
+# The cone comes from the netlist before repair, and its nets that cross the die (the neighbour's
+# read data from the east pins to cfg_rdata on the west edge) broke the slew limit by up to 584 ps
+# in the first routed ECO. Every earlier cell and every unchanged net is dont_touch here, so the
+# repair buffers and sizes only the new cells and changed nets.
+set pins_now [net_pins $block]
+set kept_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_now $name]} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
+set kept_insts {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend kept_insts $inst
+  }
+}
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) -slew_margin $::env(SLEW_MARGIN_PCT) \
+  -cap_margin $::env(CAP_MARGIN_PCT)
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $kept_insts {
+  $inst setDoNotTouch 0
+}
+set repair_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [lsearch -exact $added_insts $inst] < 0} {
+    lappend repair_insts $inst
+    dpl::set_padding_inst $inst 1 1
+  }
+}
+puts "eco: repair_design added [llength $repair_insts] cells"
+legalize_changed $before
+foreach inst $repair_insts {
+  dpl::set_padding_inst $inst 0 0
+}
+report_check_types -max_slew -max_capacitance -violators
+
 # What changed, and the nets to route again
 set added 0
 set moved 0

@@ -1,7 +1,8 @@
 # smvd: hand-off views of the routed macro and the check of their timing arcs
 
-VIEWS         ?= $(OUT)/views
-VIEW_DB       ?= $(OUT)/final.odb
+# Set here, not from the environment: the ECO's sub-make inherits the base's exported values
+VIEWS          = $(OUT)/views
+VIEW_DB        = $(OUT)/final.odb
 VIEW_CONSTRAINTS ?= constraints
 VIEW_SDC      ?= $(VIEW_CONSTRAINTS)/func.sdc
 VIEW_CORNERS   = ss tt ff
