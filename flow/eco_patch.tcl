@@ -491,8 +491,9 @@ close $listing
 # Repeaters on the new nets
 # The cone comes from the netlist before repair, and its nets that cross the die (the neighbour's
 # read data from the east pins to cfg_rdata on the west edge) broke the slew limit by up to 584 ps
-# in the first routed ECO. Every earlier cell and every unchanged net is dont_touch here, so the
-# repair buffers and sizes only the new cells and changed nets.
+# in the first routed ECO. Every unchanged net is dont_touch here, so the repair works on the
+# changed nets alone. Earlier cells cannot be dont_touch, since the resizer then cannot buffer in
+# front of them as loads (RSZ-3006), so any earlier cell that it resizes gets its master back.
 set pins_now [net_pins $block]
 set kept_nets {}
 foreach net [$block getNets] {
@@ -502,22 +503,21 @@ foreach net [$block getNets] {
     lappend kept_nets $net
   }
 }
-set kept_insts {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    $inst setDoNotTouch 1
-    lappend kept_insts $inst
-  }
-}
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) -slew_margin $::env(SLEW_MARGIN_PCT) \
   -cap_margin $::env(CAP_MARGIN_PCT)
 foreach net $kept_nets {
   $net setDoNotTouch 0
 }
-foreach inst $kept_insts {
-  $inst setDoNotTouch 0
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+    $inst swapMaster [$db findMaster [lindex [dict get $before $name] 0]]
+    incr restored
+  }
 }
+puts "eco: $restored earlier cells resized by the repair got their masters back"
 set repair_insts {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] && [lsearch -exact $added_insts $inst] < 0} {
