@@ -277,7 +277,7 @@ proc route_held {touched drc_report budget routed_var} {
   for {set round 1} {1} {incr round} {
     set held [hold_wires $routed]
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
     set messages [utl::teeStringEnd]
     release_wires $held
     set more {}
