@@ -209,6 +209,17 @@ proc hold_wires {touched} {
     $net setSpecial
     dict set held [$net getName] [list $net $wire $swire $guides]
   }
+  # Access points stored by the base's route
+  # With them in the database, the router crashed writing its own (signal 11 in
+  # dbITerm::setAccessPoint) once it had routed around held nets.
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
   puts "eco: [dict size $held] nets held, $shapes shapes"
   return $held
 }

@@ -379,6 +379,66 @@ foreach inst $added_insts {
   }
 }
 
+# Refinement: each pass moves every new cell to the median of all the cells it connects to, new
+# ones included. The first passes place a cell from the neighbours placed so far, and on the first
+# routed ECO that left 27 nets of the cone across the die where the signals cross it three times.
+proc middle {values} {
+  set values [lsort -integer $values]
+  set count [llength $values]
+  return [expr {([lindex $values [expr {($count - 1) / 2}]] + [lindex $values [expr {$count / 2}]]) / 2}]
+}
+proc cone_length {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set total 0
+  dict for {name net} $nets {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    incr total [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  }
+  return $total
+}
+set cone_insts [lrange $added_insts 0 end]
+puts "eco: half-perimeter of the new cells' nets [format %.1f [expr {[cone_length $cone_insts] / 1000.0}]] um before refinement"
+foreach pass {1 2 3 4 5 6 7 8 9 10 11 12} {
+  foreach inst $added_insts {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+          || [llength [$net getITerms]] > 24 || [[$iterm getMTerm] getName] in {CLK SE}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lassign [[$other getInst] getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] > 0} {
+      $inst setLocation [middle $xs] [middle $ys]
+    }
+  }
+}
+puts "eco: half-perimeter of the new cells' nets [format %.1f [expr {[cone_length $cone_insts] / 1000.0}]] um after refinement"
+
 # Each scan enable buffer starts at its flip-flop
 foreach buffer $enable_buffers {
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
@@ -576,7 +636,10 @@ global_route -end_incremental -congestion_report_file $out/eco_patch_congestion.
 # "full" takes every signal wire away and routes the whole block again from its guides: the base's
 # guides for unchanged nets and the incremental global route's for the changed ones. Placement and
 # clock tree cells stay, every wire may move.
-if {$::env(ECO_ROUTE) eq "full"} {
+if {$::env(ECO_ROUTE) eq "none"} {
+  puts "eco: placed only, as ECO_ROUTE is none"
+  exit
+} elseif {$::env(ECO_ROUTE) eq "full"} {
   set signal_nets {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -592,7 +655,7 @@ if {$::env(ECO_ROUTE) eq "full"} {
 } elseif {$::env(ECO_ROUTE) eq "changed"} {
   set changes [concat $changes [route_changed $touched $out/eco_patch_drc.rpt all]]
 } else {
-  error "ECO_ROUTE is '$::env(ECO_ROUTE)', and only full, held or changed are known"
+  error "ECO_ROUTE is '$::env(ECO_ROUTE)', and only full, held, changed or none are known"
 }
 set violations [detailed_route_num_drvs]
 lappend changes router_violations $violations
