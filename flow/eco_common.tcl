@@ -322,6 +322,27 @@ proc route_held {touched drc_report budget routed_var} {
     puts "eco: round $round, routed again with the changed nets: [dict keys $more]"
     lappend rounds eco_route_round${round}_nets_added [dict size $more]
     destroy_wires [dict merge $more $routed]
+
+    # The stored guides of a net taken up stopped the router (DRT-0218, a guide not connected to
+    # the design), so each gets one guide a layer from M1 to M4 over its pins and 1.5 um around
+    dict for {name net} $more {
+      $net clearGuides
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      lassign [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]] x1 y1 x2 y2
+      foreach layer_name {M1 M2 M3 M4} {
+        set layer [[[ord::get_db] getTech] findLayer $layer_name]
+        odb::dbGuide_create $net $layer $layer \
+          [odb::new_Rect [expr {$x1 - 1500}] [expr {$y1 - 1500}] [expr {$x2 + 1500}] [expr {$y2 + 1500}]] 0
+      }
+    }
     set routed [dict merge $routed $more]
   }
   return $rounds
