@@ -11,8 +11,9 @@ ECO_DESIGN    = $(ECO_OUT)/design.json
 ECO_SIGNOFF  ?= signoff/smvd_eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/smvd_eco
 ECO_CHECK_OUT ?= build/checks-eco
-ECO_ROUTE    ?= full
-ECO_PATCH_VARS = $(ECO_VARS) FILL_CELLS ECO_ROUTE MAX_WIRE_LENGTH_UM SLEW_MARGIN_PCT CAP_MARGIN_PCT
+ECO_ROUTE    ?= held
+ECO_ROUTE_BUDGET ?= 300
+ECO_PATCH_VARS = $(ECO_VARS) FILL_CELLS ECO_ROUTE ECO_ROUTE_BUDGET MAX_WIRE_LENGTH_UM SLEW_MARGIN_PCT CAP_MARGIN_PCT
 
 .PHONY: eco-source eco-synth eco-patch eco-final eco-views eco-picture eco-internal eco-internal-fault
 
@@ -76,7 +77,7 @@ $(ECO_OUT)/stamps/eco_patch: $(ECO_OUT)/synth.v $(ECO_OUT)/generic.v FORCE
 
 $(ECO_OUT)/filled.odb: $(ECO_OUT)/stamps/eco_patch
 	@mkdir -p $(ECO_OUT)/logs
-	OUT=$(ECO_OUT) ECO_BASE=$(OUT) ECO_ROUTE=$(ECO_ROUTE) openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch.log flow/eco_patch.tcl \
+	OUT=$(ECO_OUT) ECO_BASE=$(OUT) ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch.log flow/eco_patch.tcl \
 	  > $(ECO_OUT)/logs/eco_patch.out 2>&1 || { tail -40 $(ECO_OUT)/logs/eco_patch.out; exit 1; }
 	OUT=$(ECO_OUT) FILL_INPUT=$(ECO_OUT)/patched.odb FILL_SWAPS= FILL_OUTPUT=$@ \
 	  openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch_fill.log flow/fill.tcl \

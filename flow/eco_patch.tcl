@@ -629,13 +629,15 @@ close $file
 write_db $out/eco_placed.odb
 
 global_route -end_incremental -congestion_report_file $out/eco_patch_congestion.rpt
+# ECO_ROUTE "held" routes the changed nets with the wires of every other net held (route_held).
 # ECO_ROUTE "changed" routes the changed nets around the wires of all others (route_changed). On
 # this ECO that never ended clean: after the router's stops on pins without access, 790 violations
 # stayed after 64 iterations, most of them shorts between new nets on M6 and untouched wires, and
 # 133 between untouched nets that the router had taken up (runs/eco-version2.rst). ECO_ROUTE
 # "full" takes every signal wire away and routes the whole block again from its guides: the base's
 # guides for unchanged nets and the incremental global route's for the changed ones. Placement and
-# clock tree cells stay, every wire may move.
+# clock tree cells stay, every wire may move, and on this ECO the port path from chain_pos to
+# east_chain_pos then lost 15 ps in shift mode.
 if {$::env(ECO_ROUTE) eq "none"} {
   puts "eco: placed only, as ECO_ROUTE is none"
   exit
