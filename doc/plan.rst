@@ -487,17 +487,25 @@ The ECO stage (``flow/eco_patch.tcl``) works as follows:
    flip-flop's own, from the net ahead of that register's scan enable buffer, so that no scan
    enable net of 26 flip-flops is routed again.
 4. Cells that only fed the old cones are swept.
-5. The new cells are placed at the median of the cells they connect to and legalized into free
-   sites, with every other cell locked. The base layers hold no spare cells, so the ECO places new
-   cells where the fillers stood.
+5. The new cells are placed at the median of the cells they connect to, first from the cells
+   placed so far and then in twelve passes over all of them, new ones included. The base layers
+   hold no spare cells, so the ECO places new cells where the fillers stood.
 6. Each new flip-flop joins a shortest chain of its clock, between the two neighbours whose
    detour it lengthens least, so the chains stay within one flip-flop of each other.
-7. Only the nets whose pins changed lose their wires, and they are routed again in an incremental
-   global route and a detailed route in which every net keeps its guides. A stop on a pin without
-   access point is retried with the nets around that pin taken up too. This route has not yet
-   ended clean (``runs/eco-version2.rst``).
-8. The fillers are placed again, and the result goes through the threshold voltage ECO and the
+7. The cone comes from the netlist before repair, so its nets that cross the die get repeaters
+   from ``repair_design`` with the flow's settings (90 um, 40% slew and 10% load margins). Every
+   unchanged net is dont_touch during that repair, and an earlier cell that it resizes gets its
+   master back. The new cells are then legalized into free sites with every other cell locked.
+8. Only the nets whose pins changed are routed again, in an incremental global route and a
+   detailed route in which every other net is held as special wiring that the router cannot take
+   up (``ECO_ROUTE=held``). An untouched net that the router names in a violation against a
+   changed net is taken into the next round, within a budget of 300 nets in all.
+9. The fillers are placed again, and the result goes through the threshold voltage ECO and the
    final stage of the flow, in the ECO's own build folder.
+
+The route of the changed nets around wires that the router may take up (``ECO_ROUTE=changed``)
+never ended clean on this ECO, and a full route from the guides (``ECO_ROUTE=full``) moves every
+wire of release 1.1 (``runs/eco-version2.rst``).
 
 The change touches ``cfg_rdata[4]``, ``cfg_rdata[8]`` and ``cfg_rdata[9]`` (the new status bit and
 the version), and adds ``status_conflict`` in the sequencer and bit 19 of ``hold`` and ``shadow``

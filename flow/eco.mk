@@ -73,12 +73,18 @@ $(ECO_OUT)/generic.v $(ECO_OUT)/generic_base.v &: $(ECO_OUT)/stamps/generic
 # Cones, sweep, placement and routing of the changed nets, then fill
 $(ECO_OUT)/stamps/eco_patch: $(ECO_OUT)/synth.v $(ECO_OUT)/generic.v FORCE
 	$(call stamp,$(OUT)/final.odb $(OUT)/scan_chains.txt $(ECO_OUT)/synth.v $(ECO_OUT)/generic.v $(ECO_OUT)/generic_base.v \
-	  flow/eco_patch.tcl flow/eco_netlist.tcl flow/eco_common.tcl flow/fill.tcl $(REPAIR_SCRIPTS),$(ECO_PATCH_VARS))
+	  flow/eco_patch.tcl flow/eco_round.tcl flow/eco_netlist.tcl flow/eco_common.tcl flow/fill.tcl $(REPAIR_SCRIPTS),$(ECO_PATCH_VARS))
 
 $(ECO_OUT)/filled.odb: $(ECO_OUT)/stamps/eco_patch
 	@mkdir -p $(ECO_OUT)/logs
+	rm -f $(ECO_OUT)/eco_round.txt $(ECO_OUT)/patched.odb
 	OUT=$(ECO_OUT) ECO_BASE=$(OUT) ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch.log flow/eco_patch.tcl \
 	  > $(ECO_OUT)/logs/eco_patch.out 2>&1 || { tail -40 $(ECO_OUT)/logs/eco_patch.out; exit 1; }
+	while [ -e $(ECO_OUT)/eco_round.txt ]; do \
+	  OUT=$(ECO_OUT) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) openroad -no_init -exit -log $(ECO_OUT)/logs/eco_round.log flow/eco_round.tcl \
+	    >> $(ECO_OUT)/logs/eco_round.out 2>&1 || { tail -40 $(ECO_OUT)/logs/eco_round.out; exit 1; }; \
+	done
+	test -e $(ECO_OUT)/patched.odb
 	OUT=$(ECO_OUT) FILL_INPUT=$(ECO_OUT)/patched.odb FILL_SWAPS= FILL_OUTPUT=$@ \
 	  openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch_fill.log flow/fill.tcl \
 	  > /dev/null || { tail -40 $(ECO_OUT)/logs/eco_patch_fill.log; exit 1; }

@@ -275,75 +275,129 @@ proc nets_in_violations {drc_report routed} {
   return $nets
 }
 
-# Detailed route of the changed nets with the wires of every other net held (hold_wires). Where
-# the router stops on a pin without access (DRT-1231) or leaves violations against held nets,
-# the nets it names are routed again with the changed ones in the next round, as long as the
-# nets routed stay within the budget. Returns the figures of the rounds; the routed nets are in
-# the caller's variable named by routed_var.
-proc route_held {touched drc_report budget routed_var} {
-  upvar $routed_var routed
+# One round of the detailed route with the wires of every other net held (hold_wires). The nets in
+# "routed" are routed, and so are those in "more", untouched nets that an earlier round named in a
+# violation against a routed net. Each round runs in a session of its own: in a second round in
+# the same session the router had no access points for the pins of nets that it had held, and
+# stopped (DRT-0218, a guide not connected to the design). Returns the router's violations and
+# the untouched nets that it names, which a round that stops on a pin without access (DRT-1231)
+# gives as -1.
+proc route_held_round {routed more drc_report} {
   set block [ord::get_db_block]
-  set routed $touched
-  set rounds {}
-  for {set round 1} {1} {incr round} {
-    set held [hold_wires $routed]
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
-    set messages [utl::teeStringEnd]
-    release_wires $held
-    set more {}
-    if {$failed} {
-      foreach line [split $messages\n$message "\n"] {
-        if {[string match *DRT-1231* $line]} {
-          set more [dict merge $more [nets_named $line 1]]
-        }
-      }
-      if {[dict size $more] == 0} {
-        error $message
-      }
-    } else {
-      set violations [detailed_route_num_drvs]
-      lappend rounds eco_route_round${round}_violations $violations
-      if {$violations == 0} {
-        break
-      }
-      set more [nets_in_violations $drc_report $routed]
-    }
-    foreach name [dict keys $more] {
-      if {[dict exists $routed $name]} {
-        dict unset more $name
-      }
-    }
-    set total [expr {[dict size $routed] + [dict size $more]}]
-    if {[dict size $more] == 0 || $total > $budget} {
-      puts "eco: round $round leaves the route unfinished; [dict size $more] more nets would make $total (budget $budget)"
-      break
-    }
-    puts "eco: round $round, routed again with the changed nets: [dict keys $more]"
-    lappend rounds eco_route_round${round}_nets_added [dict size $more]
-    destroy_wires [dict merge $more $routed]
+  destroy_wires [dict merge $routed $more]
 
-    # The stored guides of a net taken up stopped the router (DRT-0218, a guide not connected to
-    # the design), so each gets one guide a layer from M1 to M4 over its pins and 1.5 um around
-    dict for {name net} $more {
-      $net clearGuides
-      set xs {}
-      set ys {}
-      foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-      }
-      set xs [lsort -integer $xs]
-      set ys [lsort -integer $ys]
-      lassign [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]] x1 y1 x2 y2
-      foreach layer_name {M1 M2 M3 M4} {
-        set layer [[[ord::get_db] getTech] findLayer $layer_name]
-        odb::dbGuide_create $net $layer $layer \
-          [odb::new_Rect [expr {$x1 - 1500}] [expr {$y1 - 1500}] [expr {$x2 + 1500}] [expr {$y2 + 1500}]] 0
+  # Guides of the nets taken up
+  # One a layer from M1 to M4 over the net's pins, 1.5 um around, since the stored guides of such a
+  # net stopped the router too
+  set tech [[ord::get_db] getTech]
+  dict for {name net} $more {
+    $net clearGuides
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    foreach layer_name {M1 M2 M3 M4} {
+      set layer [$tech findLayer $layer_name]
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect [expr {[lindex $xs 0] - 1500}] \
+        [expr {[lindex $ys 0] - 1500}] [expr {[lindex $xs end] + 1500}] [expr {[lindex $ys end] + 1500}]] 0
+    }
+  }
+
+  set routed [dict merge $routed $more]
+  set held [hold_wires $routed]
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
+  set messages [utl::teeStringEnd]
+  release_wires $held
+  set next {}
+  if {$failed} {
+    foreach line [split $messages\n$message "\n"] {
+      if {[string match *DRT-1231* $line]} {
+        set next [dict merge $next [nets_named $line 1]]
       }
     }
-    set routed [dict merge $routed $more]
+    if {[dict size $next] == 0} {
+      error $message
+    }
+    set violations -1
+  } else {
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+      set next [nets_in_violations $drc_report $routed]
+    }
   }
-  return $rounds
+  foreach name [dict keys $next] {
+    if {[dict exists $routed $name]} {
+      dict unset next $name
+    }
+  }
+  return [list $violations $next]
+}
+
+# The state between rounds: the round that comes next, the nets routed so far and those to take up
+proc write_round {path round routed more} {
+  set file [open $path w]
+  puts $file "round $round"
+  foreach name [dict keys $routed] {
+    puts $file "routed $name"
+  }
+  foreach name [dict keys $more] {
+    puts $file "more $name"
+  }
+  close $file
+}
+
+proc read_round {path} {
+  set block [ord::get_db_block]
+  set state [dict create round 0 routed {} more {}]
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(round|routed|more) (.+)$} $line -> key value]} {
+      error "$path: unparsed line: $line"
+    }
+    if {$key eq "round"} {
+      dict set state round $value
+      continue
+    }
+    set net [$block findNet $value]
+    if {$net eq "NULL"} {
+      error "$path: no net $value"
+    }
+    set nets [dict get $state $key]
+    dict set nets $value $net
+    dict set state $key $nets
+  }
+  close $file
+  return $state
+}
+
+# After a round: done, another round within the budget, or a stop
+proc after_round {out round routed violations more budget} {
+  if {$violations == 0} {
+    file delete $out/eco_round.txt
+    return done
+  }
+  set total [expr {[dict size $routed] + [dict size $more]}]
+  if {[dict size $more] == 0 || $total > $budget || $round >= 4} {
+    file delete $out/eco_round.txt
+    error "round $round of the route leaves $violations violations ($out/eco_patch_drc.rpt); [dict size $more] more nets would make $total (budget $budget)"
+  }
+  puts "eco: round $round leaves $violations violations, and round [expr {$round + 1}] takes up [dict keys $more]"
+  write_round $out/eco_round.txt [expr {$round + 1}] $routed $more
+  write_db $out/eco_round.odb
+  return again
+}
+
+proc append_changes {file changes} {
+  set report [open $file a]
+  foreach {name value} $changes {
+    puts $report "$name $value"
+    puts "$name $value"
+  }
+  close $report
 }

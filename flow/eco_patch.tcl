@@ -652,8 +652,14 @@ if {$::env(ECO_ROUTE) eq "none"} {
   puts "eco: every signal wire taken away ([dict size $signal_nets] nets), full detailed route"
   detailed_route -output_drc $out/eco_patch_drc.rpt -save_guide_updates -verbose 1
 } elseif {$::env(ECO_ROUTE) eq "held"} {
-  set changes [concat $changes [route_held $touched $out/eco_patch_drc.rpt $::env(ECO_ROUTE_BUDGET) routed]]
-  lappend changes eco_nets_routed [dict size $routed]
+  lassign [route_held_round $touched {} $out/eco_patch_drc.rpt] violations more
+  lappend changes eco_route_round1_violations $violations
+  if {[after_round $out 1 $touched $violations $more $::env(ECO_ROUTE_BUDGET)] eq "again"} {
+    lappend changes eco_patch_minutes [expr {([clock seconds] - $started) / 60}]
+    write_changes $out/eco_patch.rpt $changes
+    exit
+  }
+  lappend changes eco_nets_routed [dict size $touched]
 } elseif {$::env(ECO_ROUTE) eq "changed"} {
   set changes [concat $changes [route_changed $touched $out/eco_patch_drc.rpt all]]
 } else {

@@ -1,0 +1,30 @@
+# Next round of the functional ECO's route with held wires, in a session of its own
+source flow/load.tcl
+source flow/report.tcl
+source flow/eco_common.tcl
+set ::clock_tree_built 1
+load_checkpoint $out/eco_round.odb
+source flow/tree_constraints.tcl
+set started [clock seconds]
+
+set state [read_round $out/eco_round.txt]
+set round [dict get $state round]
+set routed [dict get $state routed]
+set more [dict get $state more]
+puts "eco: round $round routes [dict size $routed] nets and takes up [dict size $more]"
+lassign [route_held_round $routed $more $out/eco_patch_drc.rpt] violations next
+set routed [dict merge $routed $more]
+set changes [list eco_route_round${round}_nets_added [dict size $more] eco_route_round${round}_violations $violations]
+if {[after_round $out $round $routed $violations $next $::env(ECO_ROUTE_BUDGET)] eq "again"} {
+  append_changes $out/eco_patch.rpt [concat $changes eco_round${round}_minutes [expr {([clock seconds] - $started) / 60}]]
+  exit
+}
+
+lappend changes eco_nets_routed [dict size $routed] router_violations $violations
+check_antennas
+global_connect
+check_placement -verbose
+check_supplies
+lappend changes eco_round${round}_minutes [expr {([clock seconds] - $started) / 60}]
+append_changes $out/eco_patch.rpt $changes
+write_db $out/patched.odb
