@@ -259,7 +259,8 @@ direction, edge, layer and track, and the constraints are the same files.
 
 The chip team takes again:
 
-* the GDS, since cells were added in free sites, 18 removed and the changed nets routed again;
+* the GDS, since 171 cells were added in free sites (46 of them repeaters), 18 removed, and 266
+  nets routed again while every other wire stayed;
 * the Liberty views at SS, TT and FF with their early files, which are written anew from the
   ECO's layout (``build/smvd_eco/views``), although no port's arc is meant to change;
 * the netlist and the SPEF;
@@ -269,8 +270,9 @@ The chip team takes again:
 
 The host rule of Slot reuse is unchanged. The bit only shows where it is broken.
 
-Release 1.2 is not signed off yet. Its detailed route of the changed nets has not finished, so
-its views are not built, and the chip team keeps the views of release 1.1 until they are.
+Release 1.2 is not signed off. Its views are built, but sign-off fails on shorts, spacings and
+two opens of its route and on two port nets, and it misses the ECO's goal on cells added. The chip team keeps the views of release 1.1
+until release 1.2 is signed off.
 
 Not checked
 -----------

@@ -231,13 +231,13 @@ figures are the ``signoff`` command's, worst over its corners.
      - 9,602 cells (sign-off)
      - ``eco-version2.rst``
    * - eco-version2
-     - version 2 (``eco/``), flow f8249f9, on the base above
-     - functional ECO placed (125 cells added, 18 removed, none moved); detailed route of the changed nets not finished
-     - not routed
-     - not routed
-     - not routed
+     - version 2 (``eco/``), flow d063c94, on the base above
+     - functional ECO: 171 cells added (46 of them repeaters), 18 removed, none moved; 266 nets routed with every other net's wires held, in two rounds; fill, threshold voltage ECO, GDS, hand-off views
+     - +6.9 (stage's report, SS)
+     - 0.0 (stage's report)
+     - +3.0 at FF (stage's report)
      - none (incremental global route)
-     - not routed
-     - 66,117
-     - not routed
+     - 0 (router)
+     - 66,163
+     - SIGNOFF FAIL: routing, drc, lvs, parasitics, electrical; goals open
      - ``eco-version2.rst``

@@ -14,13 +14,11 @@ review), and the runs that decided something are in `runs/`.
 | Design | Layout | Sign-off | Own checks |
 |---|---|---|---|
 | version 1, release 1.1 (`signoff/smvd.toml`) | release 1.1 rebuilt from a clean checkout, the base of run eco-version2 | SIGNOFF PASS, 28 passed with the lock compared | pass; all 13 seen-to-fail inputs fail |
-| version 2, release 1.2 (`signoff/smvd_eco.toml`) | run eco-version2: the functional ECO on release 1.1's final database, placed, its detailed route not finished | **not signed off**: no routed layout, so every layout, timing and netlist check fails (listed in `signoff/pending`); lock, design, bench, coverage and mutants pass | not run |
+| version 2, release 1.2 (`signoff/smvd_eco.toml`) | run eco-version2: the functional ECO on release 1.1's final database, routed clean with every untouched net's wires held | **SIGNOFF FAIL**, 23 passed: routing, drc, lvs, parasitics and electrical fail (shorts, corner spacings and two opens left by the held-wire route, two port nets without a buffer), and the goal on cells added is missed (171 against 125); all listed in `signoff/pending` | not run |
 
-Release 1.2 is not signed off. Its change, bench and ECO stage are in place, the placed database
-matches the resynthesized netlist in the sign-off command's equivalence check, and its function
-checks pass, but the detailed route of the changed nets either stopped on scan pins of untouched
-flip-flops or, in the last flow, left 790 violations, mostly shorts against untouched nets
-(`runs/eco-version2.rst`). The RTL of version 1 is frozen at
+Release 1.2 is not signed off. Its router ended with no violation and slack passes at sign-off,
+but sign-off finds shorts, corner spacings and two opens that the route with held wires left, two
+port nets without a buffer, and 171 cells added against the goal of 125 (`runs/eco-version2.rst`). The RTL of version 1 is frozen at
 4e8bc98 and the die at 232.2 by 116.1 um. Version 2 adds the sticky `STATUS.conflict` bit and reads
 version 2 in `ID` (interface, Slot reuse and Versions). Its change lives as patches in `eco/`,
 which make applies to a copy, so `rtl/`, `tb/` and the flow of release 1.1 stay as they were and
@@ -61,14 +59,14 @@ estimate. Earlier runs and what each decided are in `runs/index.rst`.
 
 ## Release 1.2
 
-Release 1.2 is version 2 of the macro, built by the flow of commit f8249f9 as a functional ECO on
+Release 1.2 is version 2 of the macro, built by the flow of commit d063c94 as a functional ECO on
 the final routed database of release 1.1 (plan, Functional ECO). It is not signed off. The patched
 RTL is synthesized with the flow's settings, the cones of the six changed registers are copied into
-the database, 18 cells that fed only the old cones are swept, 125 cells go into free sites with
-every other cell locked, and only the changed nets are to be routed again before the threshold
-voltage ECO and the final stage. That detailed route has not ended clean in any flow
-(`runs/eco-version2.rst`), so there are no release 1.2 views yet, and `signoff/pending` lists what
-fails with the cause. A full route of the patched database is the next step.
+the database, 18 cells that fed only the old cones are swept, the new cells go into free sites with
+every other cell locked, and `repair_design` puts 46 repeaters on the changed nets alone. The 266
+changed nets are routed with every other net's wires held as special wiring, in two rounds in
+sessions of their own, so no wire of release 1.1 moves. The threshold voltage ECO and the final
+stage follow.
 
 Every view of both releases is rebuilt from a clean checkout with
 
@@ -91,8 +89,8 @@ Run times on this machine (15 cores, 47 GB, eight threads for the flow) have bee
 | Hand-off views of release 1.1 | 5.5 minutes; 11 minutes in that run | eco-version2's base |
 | Sign-off run of release 1.1 | 34.5 minutes at four jobs, beside the ECO; about 30 minutes in that run | eco-version2's base |
 | Own checks and seen-to-fail inputs | 48 minutes at two threads, one at a time; 25 minutes at three jobs of two threads | seventh-pass; eco-version2's base |
-| ECO stage before routing (netlists, cones, sweep, placement) | 3 to 4 minutes | eco-version2 |
-| ECO detailed route, each round | 4 to 6 minutes of pin access and 5 to 15 of the first iteration, at up to 25.5 GB | eco-version2 |
+| ECO stage (netlists, cones, sweep, placement, repair, two route rounds, fill) at four threads | 46.5 minutes at 15.5 GB | eco-version2 |
+| ECO's threshold voltage ECO, final database and GDS | 4.5 minutes | eco-version2 |
 
 ## Release 1.1
 
@@ -119,7 +117,8 @@ The test command is
     make ci
 
 which runs `signoff run --only lock,design,bench,mutants,coverage` on both configurations (the
-ECO's on the patched copy), the flow from synthesis to placement, `signoff run --early` on the
+ECO's on the patched copy), the internal conflict runs with their bad input (`make eco-internal
+eco-internal-fault`), the flow from synthesis to placement, `signoff run --early` on the
 placed database and the floorplan check with its seen-to-fail input, side by side. `.ci/run`
 calls it on a fresh checkout; it took 15 minutes on 15 cores at c8fccf0.
 
@@ -138,7 +137,7 @@ checks never change it. The two sign-off runs record into `runs/signoff.csv` in 
 | `make eco_route` | timing ECO with new cells and a detailed route of the changed nets; not in the chain, since its detailed route passed 18 GB at four threads on the third routed database and was stopped (runs/eco-trial.rst). Its routing procedures are shared with the functional ECO; it has not run since |
 | `make views` | the hand-off set under `build/smvd/views/`: GDS, abstract LEF, Liberty at SS, TT and FF (each with an early file for min paths), netlist, SPEF and the SDC of both modes |
 | `make eco-source eco-synth` | the patched copy of the sources under `build/smvd_eco/src`, and its synthesis |
-| `make eco-patch` | the functional ECO on release 1.1's final database: cones, sweep, placement, route of the changed nets, fill |
+| `make eco-patch` | the functional ECO on release 1.1's final database: cones, sweep, placement, repeaters, route of the changed nets with every other net's wires held (`ECO_ROUTE=held`, four threads), fill |
 | `make eco-final eco-views` | release 1.2's timing ECO, final database and GDS, and its hand-off set under `build/smvd_eco/views/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks of targets that `signoff` does not measure (`checks/`), among them the boundary arcs of the views against flat timing and two abutted copies on the views |
