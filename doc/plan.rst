@@ -479,27 +479,38 @@ The ECO stage (``flow/eco_patch.tcl``) works as follows:
    differ at the six that the change touches. Every register, clock gate and SRAM input and every
    output port gets a structural signature of its fan-in, which ends at registers and ports, and the
    endpoints whose signature differs are the changed ones.
-3. The mapped cone of each changed endpoint is copied into the database. Registers keep their RTL
-   names, so the cone's inputs are found by name, and inputs from ports are taken after their port
-   buffers. New flip-flops are the scan version of the mapped cell and take the clock and scan
-   enable of the register on the same clock net whose name is closest to their own, so they hang
-   on an existing leaf or gate of the tree. The scan enable goes through a buffer of the new
-   flip-flop's own, from the net ahead of that register's scan enable buffer, so that no scan
-   enable net of 26 flip-flops is routed again.
-4. Cells that only fed the old cones are swept.
-5. The new cells are placed at the median of the cells they connect to, first from the cells
+3. The mapped cone of each changed endpoint is taken from the patched netlist. A net of the cone
+   whose structural signature is that of a gate's output in the base's mapped netlist (the same
+   cells on the same registers and ports) is read from that gate's net in the database, as long as
+   the gate is still there, and the cone stops at it. The rest of the cone is copied into the
+   database. Registers keep their RTL names, so the cone's inputs are found by name, and inputs
+   from ports are taken after their port buffers, past any hold buffer ahead of those. New
+   flip-flops are the scan version of the mapped cell and take the clock and scan enable of the
+   register on the same clock net whose name is closest to their own, so they hang on an existing
+   leaf or gate of the tree. The scan enable goes through a buffer of the new flip-flop's own, from
+   the net ahead of that register's scan enable buffer, so that no scan enable net of 26
+   flip-flops is routed again. A port net is never changed.
+4. The new cells are placed at the median of the cells they connect to, first from the cells
    placed so far and then in twelve passes over all of them, new ones included. The base layers
    hold no spare cells, so the ECO places new cells where the fillers stood.
+5. Each input of a new gate then moves to the net of its signal's buffer tree (plain buffers of
+   the base) that has a pin nearest the gate, twice, with six passes of the median placement
+   after each. Cells that only fed the old cones are swept after that, so a buffer that fed them
+   and now feeds a new gate stays.
 6. Each new flip-flop joins a shortest chain of its clock, between the two neighbours whose
    detour it lengthens least, so the chains stay within one flip-flop of each other.
-7. The cone comes from the netlist before repair, so its nets that cross the die get repeaters
-   from ``repair_design`` with the flow's settings (90 um, 40% slew and 10% load margins). Every
-   unchanged net is dont_touch during that repair, and an earlier cell that it resizes gets its
-   master back. The new cells are then legalized into free sites with every other cell locked.
+7. Nets of the cone that still cross the die get repeaters from ``repair_design`` with the flow's
+   settings (90 um, 40% slew and 10% load margins). Every unchanged net is dont_touch during that
+   repair, and an earlier cell that it resizes gets its master back. The new cells are then
+   legalized into free sites with every other cell locked.
 8. Only the nets whose pins changed are routed again, in an incremental global route and a
    detailed route in which every other net is held as special wiring that the router cannot take
-   up (``ECO_ROUTE=held``). An untouched net that the router names in a violation against a
-   changed net is taken into the next round, within a budget of 300 nets in all.
+   up (``ECO_ROUTE=held``). After each round the held wires are released and the router's checker
+   runs over the whole die, since the router does not see every rule against special wiring. An
+   untouched net that the router or the checker names next to a changed net is taken into the
+   next round, within a budget of 300 nets and six rounds in all. A marker of the checker within
+   0.1 um of the edge of one of its tiles (seven global-route cells) counts only if it comes back
+   in a box of its own, since the checker reports false markers there.
 9. The fillers are placed again, and the result goes through the threshold voltage ECO and the
    final stage of the flow, in the ECO's own build folder.
 

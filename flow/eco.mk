@@ -73,7 +73,7 @@ $(ECO_OUT)/generic.v $(ECO_OUT)/generic_base.v &: $(ECO_OUT)/stamps/generic
 
 # Cones, sweep, placement and routing of the changed nets, then fill
 $(ECO_OUT)/stamps/eco_patch: $(ECO_OUT)/synth.v $(ECO_OUT)/generic.v FORCE
-	$(call stamp,$(OUT)/final.odb $(OUT)/scan_chains.txt $(ECO_OUT)/synth.v $(ECO_OUT)/generic.v $(ECO_OUT)/generic_base.v \
+	$(call stamp,$(OUT)/final.odb $(OUT)/scan_chains.txt $(OUT)/synth.v $(ECO_OUT)/synth.v $(ECO_OUT)/generic.v $(ECO_OUT)/generic_base.v \
 	  flow/eco_patch.tcl flow/eco_round.tcl flow/eco_netlist.tcl flow/eco_common.tcl flow/fill.tcl $(REPAIR_SCRIPTS),$(ECO_PATCH_VARS))
 
 $(ECO_OUT)/filled.odb: $(ECO_OUT)/stamps/eco_patch
@@ -89,6 +89,17 @@ $(ECO_OUT)/filled.odb: $(ECO_OUT)/stamps/eco_patch
 	OUT=$(ECO_OUT) FILL_INPUT=$(ECO_OUT)/patched.odb FILL_SWAPS= FILL_OUTPUT=$@ \
 	  openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch_fill.log flow/fill.tcl \
 	  > /dev/null || { tail -40 $(ECO_OUT)/logs/eco_patch_fill.log; exit 1; }
+
+# Bad input for the held-wire route's own check of its result (check_routed): a short drawn on a
+# copy of the base's routed database in memory, which the check must count
+checks-faults: eco-checker-fault
+.PHONY: eco-checker-fault
+eco-checker-fault:
+	@mkdir -p $(FAULTS)
+	CHECKER_DB=$(OUT)/final.odb CHECKER_REPORT=$(FAULTS)/eco_checker.rpt openroad -no_init -exit \
+	  -log $(FAULTS)/eco_checker.log flow/eco_checker_fault.tcl > /dev/null \
+	  || { tail -20 $(FAULTS)/eco_checker.log; echo "eco-checker-fault: the check missed the short"; exit 1; }
+	@echo "eco-checker-fault: the check counted the short, as it must"
 
 # Timing ECO, final database and GDS, in the ECO's folder
 $(ECO_OUT)/final.gds: $(ECO_OUT)/filled.odb FORCE

@@ -51,6 +51,24 @@ proc destroy_wires {nets} {
   }
 }
 
+# A net's global-route guides as a list that survives clearGuides, and their return
+proc saved_guides {net} {
+  set saved {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend saved [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  return $saved
+}
+
+proc restore_guides {net saved} {
+  foreach guide $saved {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+  }
+}
+
 # Nets that a router message names, by net or by instance pin. Words are split at white space,
 # since a list split would drop the escapes of the bracketed names. Each named pin also brings the
 # nets of the cells within reach of its own (a micrometre and a row for each unit), whose wires may
@@ -116,13 +134,7 @@ proc route_changed {touched drc_report {keep changed}} {
     if {$keep eq "all" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
       continue
     }
-    set saved {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend saved [list [$guide getLayer] [$guide getViaLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    dict set guides [$net getName] $saved
+    dict set guides [$net getName] [saved_guides $net]
     $net clearGuides
   }
   set rounds {}
@@ -146,10 +158,7 @@ proc route_changed {touched drc_report {keep changed}} {
     destroy_wires $stuck
     dict for {name net} $stuck {
       if {[dict exists $guides $name]} {
-        foreach guide [dict get $guides $name] {
-          lassign $guide layer via_layer x1 y1 x2 y2 congested
-          odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
-        }
+        restore_guides $net [dict get $guides $name]
       }
     }
     lappend rounds eco_nets_stuck_round$round [dict size $stuck]
@@ -199,12 +208,7 @@ proc hold_wires {touched} {
       }
       $wire detach
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
+    set guides [saved_guides $net]
     $net clearGuides
     $net setSpecial
     dict set held [$net getName] [list $net $wire $swire $guides]
@@ -231,10 +235,7 @@ proc release_wires {held} {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
-    foreach guide $guides {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested
-      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
-    }
+    restore_guides $net $guides
     if {$wire ne "NULL"} {
       $wire attach $net
     }
@@ -273,6 +274,130 @@ proc nets_in_violations {drc_report routed} {
     }
   }
   return $nets
+}
+
+# Markers of the router's checker in a report that -output_drc or drt::check_drc wrote: one entry
+# each, with its type, layer, box in database units and the nets that it names. Any other line
+# stops the stage, since an unread line could hide a marker.
+proc read_markers {path} {
+  set units [[ord::get_db_block] getDefUnits]
+  set markers {}
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set index 0
+  while {$index < [llength $lines]} {
+    set line [lindex $lines $index]
+    incr index
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^violation type: (.+)$} $line -> type]} {
+      error "$path: unparsed line: $line"
+    }
+    set srcs [lindex $lines $index]
+    set box [lindex $lines $index+1]
+    incr index 2
+    if {![regexp {^\s*srcs:(.*)$} $srcs -> sources]} {
+      error "$path: no sources after '$line': $srcs"
+    }
+    set number {(-?[0-9.]+)}
+    if {![regexp "^\\s*bbox = \\($number, $number\\) - \\($number, $number\\) on Layer (\\S+)\$" $box -> x1 y1 x2 y2 layer]} {
+      error "$path: no box after '$line': $box"
+    }
+    set nets {}
+    foreach word [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $word]} {
+        lappend nets [string range $word 4 end]
+      }
+    }
+    lappend markers [dict create type [string trim $type] layer $layer nets $nets \
+      box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]]
+  }
+  return $markers
+}
+
+# The checker works in tiles of seven global-route cells, and it reports false markers on their
+# edges: on a small routed block it gave a corner spacing across one such edge and a metal spacing
+# against another, and neither came back in a box centred on it. A marker within 0.1 um of a tile
+# edge is therefore checked again in a box of its own, and counts only if it comes back.
+proc near_tile_edge {box} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "no global-route grid in the database, so the checker's tiles are unknown"
+  }
+  set margin [expr {[[ord::get_db_block] getDefUnits] / 10}]
+  lassign $box x1 y1 x2 y2
+  foreach {lines low high} [list [$grid getGridX] $x1 $x2 [$grid getGridY] $y1 $y2] {
+    for {set k 0} {$k < [llength $lines]} {incr k 7} {
+      set edge [lindex $lines $k]
+      if {$edge >= $low - $margin && $edge <= $high + $margin} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The router's checker over the whole die, after the held wires are released, so that every net is
+# an ordinary one again. The router does not see every rule against a held net's special wires: the
+# first held-wire ECO routed with no violation left, and sign-off then found 45 corner spacings and
+# 5 shorts next to the new cells. Markers that name a routed net count, and each untouched net that
+# they name is taken up in the next round. Markers between untouched nets alone were left by the
+# base route, whose wires did not move and which passed sign-off's routing check, and are counted
+# apart. Returns the count of markers that
+# count and the untouched nets that they name.
+proc check_routed {routed report} {
+  set block [ord::get_db_block]
+  drt::check_drc -output_file $report
+  set found [read_markers $report]
+  set counted {}
+  set apart 0
+  set rechecked 0
+  foreach marker $found {
+    set ours 0
+    foreach name [dict get $marker nets] {
+      if {[dict exists $routed $name]} {
+        set ours 1
+      }
+    }
+    if {!$ours} {
+      incr apart
+      continue
+    }
+    if {[near_tile_edge [dict get $marker box]]} {
+      lassign [dict get $marker box] x1 y1 x2 y2
+      set reach 2000
+      set again $report.recheck
+      drt::check_drc -output_file $again -box [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] \
+        [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+      incr rechecked
+      set back 0
+      foreach other [read_markers $again] {
+        if {[dict get $other type] eq [dict get $marker type] && [dict get $other layer] eq [dict get $marker layer]
+            && [dict get $other box] eq [dict get $marker box]} {
+          set back 1
+        }
+      }
+      file delete $again
+      if {!$back} {
+        continue
+      }
+    }
+    lappend counted $marker
+  }
+  set nets {}
+  foreach marker $counted {
+    puts "eco: checker: [dict get $marker type] on [dict get $marker layer] at [dict get $marker box] ([dict get $marker nets])"
+    foreach name [dict get $marker nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![dict exists $routed $name] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $name $net
+      }
+    }
+  }
+  puts "eco: checker: [llength $found] markers, [llength $counted] counted at routed nets, $apart between untouched nets alone, $rechecked checked again at a tile edge"
+  return [list [llength $counted] $nets]
 }
 
 # One round of the detailed route with the wires of every other net held (hold_wires). The nets in
@@ -330,6 +455,10 @@ proc route_held_round {routed more drc_report} {
     if {$violations > 0} {
       set next [nets_in_violations $drc_report $routed]
     }
+    lassign [check_routed $routed [file rootname $drc_report]_check.rpt] checked named
+    puts "eco: router violations $violations, checker markers at routed nets $checked"
+    incr violations $checked
+    set next [dict merge $next $named]
   }
   foreach name [dict keys $next] {
     if {[dict exists $routed $name]} {
@@ -383,7 +512,7 @@ proc after_round {out round routed violations more budget} {
     return done
   }
   set total [expr {[dict size $routed] + [dict size $more]}]
-  if {[dict size $more] == 0 || $total > $budget || $round >= 4} {
+  if {[dict size $more] == 0 || $total > $budget || $round >= 6} {
     file delete $out/eco_round.txt
     error "round $round of the route leaves $violations violations ($out/eco_patch_drc.rpt); [dict size $more] more nets would make $total (budget $budget)"
   }

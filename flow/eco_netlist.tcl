@@ -287,13 +287,13 @@ proc endpoint_signatures {tag netlist} {
   return $result
 }
 
-# Combinational cells behind a list of nets, up to the boundary
-proc cone_cells {netlist nets} {
+# Combinational cells behind a list of nets, up to the boundary and the nets of "stop"
+proc cone_cells {netlist nets {stop {}}} {
   set cone {}
   while {[llength $nets]} {
     set nets [lassign $nets net]
     set net [source_net $netlist $net]
-    if {![dict exists $netlist drivers $net]} {
+    if {![dict exists $netlist drivers $net] || [dict exists $stop $net]} {
       continue
     }
     set driver [dict get $netlist drivers $net]

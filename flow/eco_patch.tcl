@@ -84,8 +84,56 @@ foreach end $changed {
   lassign $end cell pin
   lappend end_nets [dict get $new cells $cell conns $pin]
 }
-set cone [cone_cells $new $end_nets]
-puts "eco: cone of [llength $cone] cells"
+set full_cone [cone_cells $new $end_nets]
+puts "eco: cone of [llength $full_cone] cells"
+
+# Nets of the cone that the base already computes
+# The mapped netlists give each net a structural signature too (registers and ports by name, gates
+# by cell and inputs). A net of the cone whose signature is that of a gate's output in the base's
+# mapped netlist is the same function of the same registers and ports, so the cone reads that
+# gate's net in the database instead of a copy, as long as the gate is still there. The first
+# routed ECO copied the register read's address decode and the reset's test bypass this way
+# (about 80 cells), and read test_mode at its port. Repair may have resized or rebuffered such a
+# gate, which leaves its output's function alone; the equivalence check of sign-off compares the
+# result with the patched netlist.
+set base_mapped [read_netlist $base/synth.v]
+set base_copies {}
+dict for {cell entry} [dict get $base_mapped cells] {
+  set master [dict get $entry master]
+  if {[boundary_master $master]} {
+    continue
+  }
+  foreach pin [master_outputs $master] {
+    if {[dict exists $entry conns $pin]} {
+      set key [signature base_mapped $base_mapped [dict get $entry conns $pin]]
+      if {![dict exists $base_copies $key]} {
+        dict set base_copies $key [list $cell $pin]
+      }
+    }
+  }
+}
+set matched {}
+foreach cell $full_cone {
+  set entry [dict get $new cells $cell]
+  foreach pin [master_outputs [dict get $entry master]] {
+    if {![dict exists $entry conns $pin]} {
+      continue
+    }
+    set net [source_net $new [dict get $entry conns $pin]]
+    set key [signature new_mapped $new $net]
+    if {![dict exists $base_copies $key]} {
+      continue
+    }
+    lassign [dict get $base_copies $key] base_cell base_pin
+    set inst [$block findInst [db_name $base_cell]]
+    if {$inst eq "NULL" || [$inst findITerm $base_pin] eq "NULL" || [[$inst findITerm $base_pin] getNet] eq "NULL"} {
+      continue
+    }
+    dict set matched $net [[$inst findITerm $base_pin] getNet]
+  }
+}
+set cone [cone_cells $new $end_nets $matched]
+puts "eco: [dict size $matched] nets of the cone found in the base, cone of [llength $cone] cells left to copy"
 
 # State before the edits
 set before {}
@@ -198,7 +246,7 @@ foreach cell $cone {
 set net_count 0
 set db_nets {}
 proc db_net {net} {
-  global new cone_names db_nets net_count block
+  global new cone_names db_nets net_count block matched
   set net [source_net $new $net]
   if {[dict exists $db_nets $net]} {
     return [dict get $db_nets $net]
@@ -207,17 +255,40 @@ proc db_net {net} {
     error "net $net of the patched netlist has no driver"
   }
   set driver [dict get $new drivers $net]
-  if {[lindex $driver 0] eq "port"} {
-    # Inputs reach the logic through their port buffer
+  if {[dict exists $matched $net] && [lindex $driver 0] ne "port"} {
+    set result [dict get $matched $net]
+  } elseif {[lindex $driver 0] eq "port"} {
+    # Inputs reach the logic through their port buffer, the flow's input* buffer on the port's net.
+    # The port net itself is never a cone's leaf: joined to it, new gates met the port with no
+    # buffer between (win_addr[6] and [7] in sign-off's electrical check of the first ECO), and
+    # the port net, routed again, lost its piece to the pin (east_cfg_rdata[8] and [9]).
+    # The walk goes down the chain of single buffers from the port, to the output of the flow's
+    # input* buffer or to the first net with more than one load or a load that is no buffer.
+    # Hold buffers may stand ahead of the port buffer (hold10395 on win_addr[6]), and repair may
+    # have replaced the port buffer by its own (wire372 there).
     set result [[$block findBTerm [lindex $driver 1]] getNet]
-    set loads [$result getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      foreach iterm [[[lindex $loads 0] getInst] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set result [$iterm getNet]
+    set buffer NULL
+    while {1} {
+      set loads {}
+      foreach iterm [$result getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads [$iterm getInst]
         }
       }
+      if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[lindex $loads 0] getMaster] getName]]
+          || ($buffer ne "NULL" && [string match input* [$buffer getName]])} {
+        break
+      }
+      set buffer [lindex $loads 0]
+      set result [[$buffer findITerm Y] getNet]
+      if {$result eq "NULL"} {
+        error "[$buffer getName] on input [lindex $driver 1] drives no net"
+      }
     }
+    if {$buffer eq "NULL"} {
+      error "input [lindex $driver 1] reaches [llength $loads] loads on [$result getName] with no buffer between"
+    }
+    puts "eco: input [lindex $driver 1] read through its port buffer [$buffer getName] on [$result getName]"
   } else {
     lassign $driver kind cell pin
     if {[dict exists $cone_names $cell]} {
@@ -249,7 +320,7 @@ dict for {cell inst} $cone_names {
   }
 }
 
-# Changed endpoints take their new cone, and the old one is swept where nothing else reads it
+# Changed endpoints take their new cone; the old one is swept once the new cells are placed
 set released {}
 foreach end $changed {
   lassign $end cell pin
@@ -262,6 +333,202 @@ foreach end $changed {
   $iterm connect [db_net [dict get $new cells $cell conns $pin]]
 }
 
+
+# Placement: each new cell starts at the middle of the placed cells it connects to, over a few
+# passes so that cells fed only by new cells follow, and is then legalized with every other cell
+# locked. Clock and scan enable nets are too wide to say where a cell belongs.
+set added_insts {}
+foreach cell $new_registers {
+  lappend added_insts [find_inst $cell]
+}
+lappend added_insts {*}$enable_buffers {*}[dict values $cone_names]
+# Locations of the cells that share a net with a cell, on nets of 24 pins at most other than clock
+# and scan enable; with dictionaries given, only of the cells that one of them names
+proc neighbour_points {inst args} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+        || [llength [$net getITerms]] > 24 || [[$iterm getMTerm] getName] in {CLK SE}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      set known [expr {[llength $args] == 0}]
+      foreach among $args {
+        if {[dict exists $among [$other_inst getName]]} {
+          set known 1
+        }
+      }
+      if {$known} {
+        lassign [$other_inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  return [list $xs $ys]
+}
+
+set placed {}
+foreach pass {1 2 3 4} {
+  foreach inst $added_insts {
+    if {[dict exists $placed [$inst getName]]} {
+      continue
+    }
+    lassign [neighbour_points $inst $before $placed] xs ys
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
+  }
+}
+foreach inst $added_insts {
+  if {![dict exists $placed [$inst getName]]} {
+    error "no placed neighbour for [$inst getName]"
+  }
+}
+
+# Refinement: each pass moves every new cell to the median of all the cells it connects to, new
+# ones included. The first passes place a cell from the neighbours placed so far, and on the first
+# routed ECO that left 27 nets of the cone across the die where the signals cross it three times.
+proc middle {values} {
+  set values [lsort -integer $values]
+  set count [llength $values]
+  return [expr {([lindex $values [expr {($count - 1) / 2}]] + [lindex $values [expr {$count / 2}]]) / 2}]
+}
+proc cone_length {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set total 0
+  dict for {name net} $nets {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    incr total [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  }
+  return $total
+}
+set cone_insts [lrange $added_insts 0 end]
+puts "eco: half-perimeter of the new cells' nets [format %.1f [expr {[cone_length $cone_insts] / 1000.0}]] um before refinement"
+proc refine {insts passes} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach inst $insts {
+      lassign [neighbour_points $inst] xs ys
+      if {[llength $xs] > 0} {
+        $inst setLocation [middle $xs] [middle $ys]
+      }
+    }
+  }
+}
+refine $added_insts 12
+puts "eco: half-perimeter of the new cells' nets [format %.1f [expr {[cone_length $cone_insts] / 1000.0}]] um after refinement"
+
+# Nearest copies of each signal that the cone reads
+# The cone reads a signal at its source, a register's output or a port buffer's, while the base's
+# repair has often carried it across the die through buffers already: the first routed ECO joined
+# the neighbour's read data at the east pins to new gates at the west edge, and 22 such nets took
+# 46 repeaters. Each new gate's input is therefore moved to the net of the signal's buffer tree
+# (plain buffers of the base, which do not invert) that has a pin nearest the gate, twice, with
+# refinement between. A buffer that fed only the old cones keeps the loads that it gains here, so
+# the sweep below leaves it.
+proc signal_root {net before} {
+  while {1} {
+    set upstream NULL
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]
+          && [dict exists $before [$driver getName]]} {
+        set upstream [[$driver findITerm A] getNet]
+      }
+    }
+    if {$upstream eq "NULL" || [llength [$upstream getBTerms]] > 0} {
+      return $net
+    }
+    set net $upstream
+  }
+}
+
+proc buffer_tree {root before} {
+  set tree [list $root]
+  for {set k 0} {$k < [llength $tree]} {incr k} {
+    foreach iterm [[lindex $tree $k] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]
+          && [dict exists $before [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [lsearch -exact $tree $output] < 0} {
+          lappend tree $output
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+proc nearest_copies {insts before pins_before} {
+  set moved 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+          || ![dict exists $pins_before [$net getName]] || [[$iterm getMTerm] getName] in {CLK SE}} {
+        continue
+      }
+      set best $net
+      set best_distance ""
+      foreach copy [buffer_tree [signal_root $net $before] $before] {
+        foreach other [$copy getITerms] {
+          if {[$other getInst] eq $inst} {
+            continue
+          }
+          lassign [[$other getInst] getLocation] ox oy
+          set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best $copy
+            set best_distance $distance
+          }
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+foreach round {1 2} {
+  set moved [nearest_copies [dict values $cone_names] $before $pins_before]
+  refine $added_insts 6
+  puts "eco: $moved cone inputs moved to a nearer copy of their signal, half-perimeter [format %.1f [expr {[cone_length $cone_insts] / 1000.0}]] um"
+}
+
+# The old cones are swept where nothing else reads them
 proc sweepable {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE" || [boundary_master [$master getName]]
@@ -328,116 +595,8 @@ while {[llength $released]} {
   lappend released {*}$inputs
 }
 puts "eco: [llength $removed] cells of the old cones swept"
-
-# Placement: each new cell starts at the middle of the placed cells it connects to, over a few
-# passes so that cells fed only by new cells follow, and is then legalized with every other cell
-# locked. Clock and scan enable nets are too wide to say where a cell belongs.
-set added_insts {}
-foreach cell $new_registers {
-  lappend added_insts [find_inst $cell]
-}
-lappend added_insts {*}$enable_buffers {*}[dict values $cone_names]
-set placed {}
-foreach pass {1 2 3 4} {
-  foreach inst $added_insts {
-    if {[dict exists $placed [$inst getName]]} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
-          || [llength [$net getITerms]] > 24 || [[$iterm getMTerm] getName] in {CLK SE}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst} {
-          continue
-        }
-        if {[dict exists $before [$other_inst getName]] || [dict exists $placed [$other_inst getName]]} {
-          lassign [$other_inst getLocation] x y
-          lappend xs $x
-          lappend ys $y
-        }
-      }
-    }
-    if {[llength $xs] == 0} {
-      continue
-    }
-    set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-    set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    dict set placed [$inst getName] 1
-  }
-}
-foreach inst $added_insts {
-  if {![dict exists $placed [$inst getName]]} {
-    error "no placed neighbour for [$inst getName]"
-  }
-}
-
-# Refinement: each pass moves every new cell to the median of all the cells it connects to, new
-# ones included. The first passes place a cell from the neighbours placed so far, and on the first
-# routed ECO that left 27 nets of the cone across the die where the signals cross it three times.
-proc middle {values} {
-  set values [lsort -integer $values]
-  set count [llength $values]
-  return [expr {([lindex $values [expr {($count - 1) / 2}]] + [lindex $values [expr {$count / 2}]]) / 2}]
-}
-proc cone_length {insts} {
-  set nets {}
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  set total 0
-  dict for {name net} $nets {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    incr total [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-  }
-  return $total
-}
-set cone_insts [lrange $added_insts 0 end]
-puts "eco: half-perimeter of the new cells' nets [format %.1f [expr {[cone_length $cone_insts] / 1000.0}]] um before refinement"
-foreach pass {1 2 3 4 5 6 7 8 9 10 11 12} {
-  foreach inst $added_insts {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
-          || [llength [$net getITerms]] > 24 || [[$iterm getMTerm] getName] in {CLK SE}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst} {
-          lassign [[$other getInst] getLocation] x y
-          lappend xs $x
-          lappend ys $y
-        }
-      }
-    }
-    if {[llength $xs] > 0} {
-      $inst setLocation [middle $xs] [middle $ys]
-    }
-  }
-}
-puts "eco: half-perimeter of the new cells' nets [format %.1f [expr {[cone_length $cone_insts] / 1000.0}]] um after refinement"
+refine $added_insts 6
+puts "eco: half-perimeter of the new cells' nets [format %.1f [expr {[cone_length $cone_insts] / 1000.0}]] um after the sweep"
 
 # Each scan enable buffer starts at its flip-flop
 foreach buffer $enable_buffers {
@@ -611,6 +770,12 @@ set pins_after [net_pins $block]
 dict for {name pins} $pins_after {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
     dict set touched $name [$block findNet $name]
+  }
+}
+foreach name [dict keys $touched] {
+  set net [dict get $touched $name]
+  if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+    error "the ECO changed the pins of port net $name, whose route it would take up with its piece to the port"
   }
 }
 destroy_wires $touched
