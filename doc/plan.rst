@@ -558,9 +558,12 @@ the west edge, and the slot state from the sequencer to the register port). Thos
 repeaters, so the ECO adds 171 cells against the goal of 125. The goal stays as it was set, and
 the miss is an open item of the ECO configuration.
 
-The cone copies logic that the base already has, such as the address decode of the register
-read, since names of combinational nets do not survive synthesis. That costs about 80 cells of
-the 26,397 um2 core, and it keeps the method free of any equivalence search.
+Names of combinational nets do not survive synthesis, so the first ECO run copied logic that the
+base already has, such as the address decode of the register read and the reset's test bypass, and
+read ``test_mode`` at its port. The structural match of step 3 finds 42 nets of the cone in the
+base's mapped netlist, which leaves 77 cells to copy of 119 (run eco-reuse). It only ever reads a
+net that computes the same function of the same registers and ports, and sign-off's equivalence
+check compares the whole result with the patched netlist.
 
 The frozen check keeps ports, pins, pin order, outline, placement and the clock tree. Its
 exceptions, each with its reason, are listed in the ECO configuration.

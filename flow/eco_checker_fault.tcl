@@ -49,7 +49,9 @@ if {[$layer getDirection] eq "HORIZONTAL"} {
 }
 $encoder end
 puts "checker fault: a wire of checker_fault_net across [$victim getName] on [$layer getName]"
-lassign [check_routed [dict create checker_fault_net $bad] $::env(CHECKER_REPORT)] counted named
+set reach 5000
+set box [list [expr {[$shape xMin] - $reach}] [expr {[$shape yMin] - $reach}] [expr {[$shape xMax] + $reach}] [expr {[$shape yMax] + $reach}]]
+lassign [check_routed [dict create checker_fault_net $bad] $::env(CHECKER_REPORT) [list $box]] counted named
 if {$counted == 0 || ![dict exists $named [$victim getName]]} {
   error "checker fault: the check counted $counted markers and named [dict keys $named], and missed the short with [$victim getName]"
 }

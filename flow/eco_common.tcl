@@ -339,18 +339,77 @@ proc near_tile_edge {box} {
   return 0
 }
 
-# The router's checker over the whole die, after the held wires are released, so that every net is
-# an ordinary one again. The router does not see every rule against a held net's special wires: the
+# Boxes around the new cells for the checker: cells within 20 um of each other share a box, which
+# reaches 3 um past them
+proc new_cell_boxes {names} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set link [expr {20 * $units}]
+  set pad [expr {3 * $units}]
+  set boxes {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no new cell $name in the database"
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  # Merge until no two boxes come within the link distance
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set joined 0
+      for {set k 0} {$k < [llength $result]} {incr k} {
+        lassign [lindex $result $k] a1 b1 a2 b2
+        if {$x1 <= $a2 + $link && $a1 <= $x2 + $link && $y1 <= $b2 + $link && $b1 <= $y2 + $link} {
+          lset result $k [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+  set die [$block getDieArea]
+  return [lmap box $boxes {
+    lassign $box x1 y1 x2 y2
+    list [expr {max($x1 - $pad, [$die xMin])}] [expr {max($y1 - $pad, [$die yMin])}] \
+      [expr {min($x2 + $pad, [$die xMax])}] [expr {min($y2 + $pad, [$die yMax])}]
+  }]
+}
+
+# The router's checker in boxes around the new cells (new_cell_boxes), after the held wires are
+# released, so that every net is an ordinary one again. Over the whole die, in the session of the
+# route, it passed 47 GB and was stopped by the kernel on the second ECO run. The router does not see every rule against a held net's special wires: the
 # first held-wire ECO routed with no violation left, and sign-off then found 45 corner spacings and
 # 5 shorts next to the new cells. Markers that name a routed net count, and each untouched net that
 # they name is taken up in the next round. Markers between untouched nets alone were left by the
 # base route, whose wires did not move and which passed sign-off's routing check, and are counted
 # apart. Returns the count of markers that
 # count and the untouched nets that they name.
-proc check_routed {routed report} {
+proc check_routed {routed report boxes} {
   set block [ord::get_db_block]
-  drt::check_drc -output_file $report
-  set found [read_markers $report]
+  set found {}
+  set seen {}
+  set count 0
+  foreach box $boxes {
+    drt::check_drc -output_file $report.[incr count] -box $box
+    foreach marker [read_markers $report.$count] {
+      set key [list [dict get $marker type] [dict get $marker layer] [dict get $marker box]]
+      if {![dict exists $seen $key]} {
+        dict set seen $key 1
+        lappend found $marker
+      }
+    }
+  }
   set counted {}
   set apart 0
   set rechecked 0
@@ -396,7 +455,7 @@ proc check_routed {routed report} {
       }
     }
   }
-  puts "eco: checker: [llength $found] markers, [llength $counted] counted at routed nets, $apart between untouched nets alone, $rechecked checked again at a tile edge"
+  puts "eco: checker: [llength $boxes] boxes, [llength $found] markers, [llength $counted] counted at routed nets, $apart between untouched nets alone, $rechecked checked again at a tile edge"
   return [list [llength $counted] $nets]
 }
 
@@ -407,7 +466,7 @@ proc check_routed {routed report} {
 # stopped (DRT-0218, a guide not connected to the design). Returns the router's violations and
 # the untouched nets that it names, which a round that stops on a pin without access (DRT-1231)
 # gives as -1.
-proc route_held_round {routed more drc_report} {
+proc route_held_round {routed more drc_report new_cells} {
   set block [ord::get_db_block]
   destroy_wires [dict merge $routed $more]
 
@@ -455,7 +514,7 @@ proc route_held_round {routed more drc_report} {
     if {$violations > 0} {
       set next [nets_in_violations $drc_report $routed]
     }
-    lassign [check_routed $routed [file rootname $drc_report]_check.rpt] checked named
+    lassign [check_routed $routed [file rootname $drc_report]_check.rpt [new_cell_boxes $new_cells]] checked named
     puts "eco: router violations $violations, checker markers at routed nets $checked"
     incr violations $checked
     set next [dict merge $next $named]
@@ -469,7 +528,7 @@ proc route_held_round {routed more drc_report} {
 }
 
 # The state between rounds: the round that comes next, the nets routed so far and those to take up
-proc write_round {path round routed more} {
+proc write_round {path round routed more new_cells} {
   set file [open $path w]
   puts $file "round $round"
   foreach name [dict keys $routed] {
@@ -478,19 +537,26 @@ proc write_round {path round routed more} {
   foreach name [dict keys $more] {
     puts $file "more $name"
   }
+  foreach name $new_cells {
+    puts $file "new $name"
+  }
   close $file
 }
 
 proc read_round {path} {
   set block [ord::get_db_block]
-  set state [dict create round 0 routed {} more {}]
+  set state [dict create round 0 routed {} more {} new {}]
   set file [open $path]
   while {[gets $file line] >= 0} {
-    if {![regexp {^(round|routed|more) (.+)$} $line -> key value]} {
+    if {![regexp {^(round|routed|more|new) (.+)$} $line -> key value]} {
       error "$path: unparsed line: $line"
     }
     if {$key eq "round"} {
       dict set state round $value
+      continue
+    }
+    if {$key eq "new"} {
+      dict lappend state new $value
       continue
     }
     set net [$block findNet $value]
@@ -506,7 +572,7 @@ proc read_round {path} {
 }
 
 # After a round: done, another round within the budget, or a stop
-proc after_round {out round routed violations more budget} {
+proc after_round {out round routed violations more budget new_cells} {
   if {$violations == 0} {
     file delete $out/eco_round.txt
     return done
@@ -517,7 +583,7 @@ proc after_round {out round routed violations more budget} {
     error "round $round of the route leaves $violations violations ($out/eco_patch_drc.rpt); [dict size $more] more nets would make $total (budget $budget)"
   }
   puts "eco: round $round leaves $violations violations, and round [expr {$round + 1}] takes up [dict keys $more]"
-  write_round $out/eco_round.txt [expr {$round + 1}] $routed $more
+  write_round $out/eco_round.txt [expr {$round + 1}] $routed $more $new_cells
   write_db $out/eco_round.odb
   return again
 }

@@ -817,14 +817,20 @@ if {$::env(ECO_ROUTE) eq "none"} {
   puts "eco: every signal wire taken away ([dict size $signal_nets] nets), full detailed route"
   detailed_route -output_drc $out/eco_patch_drc.rpt -save_guide_updates -verbose 1
 } elseif {$::env(ECO_ROUTE) eq "held"} {
-  lassign [route_held_round $touched {} $out/eco_patch_drc.rpt] violations more
-  lappend changes eco_route_round1_violations $violations
-  if {[after_round $out 1 $touched $violations $more $::env(ECO_ROUTE_BUDGET)] eq "again"} {
-    lappend changes eco_patch_minutes [expr {([clock seconds] - $started) / 60}]
-    write_changes $out/eco_patch.rpt $changes
-    exit
+  # Every round of the route, the first too, runs in a session of its own (flow/eco_round.tcl), so
+  # that a round that fails can be run again from its saved state without this session's netlist
+  # work, and the router's memory is given back between rounds.
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER" && ![dict exists $before [$inst getName]]} {
+      lappend new_cells [$inst getName]
+    }
   }
-  lappend changes eco_nets_routed [dict size $touched]
+  write_round $out/eco_round.txt 1 $touched {} $new_cells
+  write_db $out/eco_round.odb
+  lappend changes eco_patch_minutes [expr {([clock seconds] - $started) / 60}]
+  write_changes $out/eco_patch.rpt $changes
+  exit
 } elseif {$::env(ECO_ROUTE) eq "changed"} {
   set changes [concat $changes [route_changed $touched $out/eco_patch_drc.rpt all]]
 } else {

@@ -12,10 +12,10 @@ set round [dict get $state round]
 set routed [dict get $state routed]
 set more [dict get $state more]
 puts "eco: round $round routes [dict size $routed] nets and takes up [dict size $more]"
-lassign [route_held_round $routed $more $out/eco_patch_drc.rpt] violations next
+lassign [route_held_round $routed $more $out/eco_patch_drc.rpt [dict get $state new]] violations next
 set routed [dict merge $routed $more]
 set changes [list eco_route_round${round}_nets_added [dict size $more] eco_route_round${round}_violations $violations]
-if {[after_round $out $round $routed $violations $next $::env(ECO_ROUTE_BUDGET)] eq "again"} {
+if {[after_round $out $round $routed $violations $next $::env(ECO_ROUTE_BUDGET) [dict get $state new]] eq "again"} {
   append_changes $out/eco_patch.rpt [concat $changes eco_round${round}_minutes [expr {([clock seconds] - $started) / 60}]]
   exit
 }

@@ -15,7 +15,7 @@ except = [
   "u_regs.hold[19]$_DFFE_PP_", "u_regs.shadow[19]$_SDFFE_PN0P_", "u_sequencer.status_conflict$_SDFF_PN0_",
   # Gates and repair buffers that fed only the old cones of cfg_rdata[4], [8] and [9]
   "_66843_", "_66844_", "_66845_", "_66846_", "_66848_", "_66849_", "_66859_", "_66860_", "_66861_",
-  "wire5272", "wire5276", "wire5333", "wire6332", "wire6333", "wire6334", "wire6335", "wire6342", "wire6343",
+  "wire5272", "wire5276", "wire5333",
 ]
 reason = "the three flip-flops of version 2 (status_conflict and bit 19 of hold and shadow) hang on the leaves that clock their neighbours, and the removed cells drove only the replaced read-data cones, so nothing reads them"
 
