@@ -259,8 +259,10 @@ direction, edge, layer and track, and the constraints are the same files.
 
 The chip team takes again:
 
-* the GDS, since 171 cells were added in free sites (46 of them repeaters), 18 removed, and 266
-  nets routed again while every other wire stayed;
+* the GDS, since cells are added in free sites and some removed, and the changed nets routed
+  again while every other wire stays (106 added, 23 of them repeaters, 12 removed and 188 nets in
+  the stage of run eco-reuse, whose route had not ended when recorded; 171, 18 and 266 in run
+  eco-version2);
 * the Liberty views at SS, TT and FF with their early files, which are written anew from the
   ECO's layout (``build/smvd_eco/views``), although no port's arc is meant to change;
 * the netlist and the SPEF;
@@ -270,9 +272,10 @@ The chip team takes again:
 
 The host rule of Slot reuse is unchanged. The bit only shows where it is broken.
 
-Release 1.2 is not signed off. Its views are built, but sign-off fails on shorts, spacings and
-two opens of its route and on two port nets, and it misses the ECO's goal on cells added. The chip team keeps the views of release 1.1
-until release 1.2 is signed off.
+Release 1.2 is not signed off. The views of run eco-version2 were built, but its sign-off failed on
+shorts, spacings and two opens of its route and on two port nets, and it missed the ECO's goal on
+cells added; the stage of run eco-reuse has had no sign-off run. The chip team keeps the views of
+release 1.1 until release 1.2 is signed off.
 
 Not checked
 -----------

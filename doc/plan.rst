@@ -506,7 +506,9 @@ The ECO stage (``flow/eco_patch.tcl``) works as follows:
 8. Only the nets whose pins changed are routed again, in an incremental global route and a
    detailed route in which every other net is held as special wiring that the router cannot take
    up (``ECO_ROUTE=held``). After each round the held wires are released and the router's checker
-   runs over the whole die, since the router does not see every rule against special wiring. An
+   runs in boxes around the new cells (cells within 20 um share a box, 3 um wider all round),
+   since the router does not see every rule against special wiring: on run eco-reuse it found 8
+   shorts on M2 against held wires that the router had not reported. An
    untouched net that the router or the checker names next to a changed net is taken into the
    next round, within a budget of 300 nets and six rounds in all. A marker of the checker within
    0.1 um of the edge of one of its tiles (seven global-route cells) counts only if it comes back

@@ -241,3 +241,14 @@ figures are the ``signoff`` command's, worst over its corners.
      - 66,163
      - SIGNOFF FAIL: routing, drc, lvs, parasitics, electrical; goals open
      - ``eco-version2.rst``
+   * - eco-reuse
+     - base: release 1.1 (flow a5de6b6) rebuilt from an empty build folder; ECO: version 2 (``eco/``), flow 699ca8f
+     - base: routed, filled, threshold voltage ECO, GDS, sign-off (SIGNOFF PASS, 28 passed, every figure equal to seventh-pass's), views, own checks; ECO: 106 cells added (23 of them repeaters), 12 removed, none moved, 188 nets to route with every other net's wires held; route not ended when recorded
+     - base +3.9 (sign-off, ``shift``)
+     - base 0.0 (sign-off)
+     - base +0.9 at FF (sign-off)
+     - none
+     - base: 0 (router), sign-off drc and lvs pass; ECO: first round left 8 router violations
+     - base 66,161; ECO placement 66,255
+     - base 9,616 (sign-off)
+     - ``eco-reuse.rst``

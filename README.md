@@ -13,12 +13,16 @@ review), and the runs that decided something are in `runs/`.
 
 | Design | Layout | Sign-off | Own checks |
 |---|---|---|---|
-| version 1, release 1.1 (`signoff/smvd.toml`) | release 1.1 rebuilt from a clean checkout, the base of run eco-version2 | SIGNOFF PASS, 28 passed with the lock compared | pass; all 13 seen-to-fail inputs fail |
-| version 2, release 1.2 (`signoff/smvd_eco.toml`) | run eco-version2: the functional ECO on release 1.1's final database, routed clean with every untouched net's wires held | **SIGNOFF FAIL**, 23 passed: routing, drc, lvs, parasitics and electrical fail (shorts, corner spacings and two opens left by the held-wire route, two port nets without a buffer), and the goal on cells added is missed (171 against 125); all listed in `signoff/pending` | not run |
+| version 1, release 1.1 (`signoff/smvd.toml`) | release 1.1 rebuilt by `make signoff` from an empty build folder, the base of run eco-reuse; every figure that sign-off records equals run seventh-pass's | SIGNOFF PASS, 28 passed with the lock compared | pass; all 14 seen-to-fail inputs fail |
+| version 2, release 1.2 (`signoff/smvd_eco.toml`) | run eco-reuse: the ECO stage of 699ca8f placed its 106 new cells on that base; its route had not ended when the run was recorded | not signed off: the last sign-off run (eco-version2, an earlier stage) gave **SIGNOFF FAIL**; its open items are in `signoff/pending` | not run |
 
-Release 1.2 is not signed off. Its router ended with no violation and slack passes at sign-off,
-but sign-off finds shorts, corner spacings and two opens that the route with held wires left, two
-port nets without a buffer, and 171 cells added against the goal of 125 (`runs/eco-version2.rst`). The RTL of version 1 is frozen at
+Release 1.2 is not signed off. Its first routed ECO (`runs/eco-version2.rst`) failed sign-off on
+shorts, corner spacings and two opens of the route with held wires, on two port nets without a
+buffer, and on 171 cells added against the goal of 125. The stage now reads inputs behind their
+port buffers, reuses 42 nets of the cone that the base already computes, joins each new gate to the
+nearest copy of its signal, and checks each round's route with the router's checker; it places 106
+cells (23 of them repeaters) and routes 188 nets, but its route had not ended when run eco-reuse
+was recorded (`runs/eco-reuse.rst`). The RTL of version 1 is frozen at
 4e8bc98 and the die at 232.2 by 116.1 um. Version 2 adds the sticky `STATUS.conflict` bit and reads
 version 2 in `ID` (interface, Slot reuse and Versions). Its change lives as patches in `eco/`,
 which make applies to a copy, so `rtl/`, `tb/` and the flow of release 1.1 stay as they were and
@@ -29,7 +33,9 @@ make still rebuilds release 1.1.
 The signed-off design is release 1.1. Every figure is from the base of run eco-version2 (release
 1.1 rebuilt by `make signoff` in a clean checkout of a37b813: RTL 4e8bc98, flow a5de6b6), from the
 sign-off command or from the own checks on its extracted layout, unless the row says otherwise.
-Run seventh-pass's figures for the same release are in `runs/seventh-pass.rst`.
+Run seventh-pass's figures for the same release are in `runs/seventh-pass.rst`; the rebuild of run
+eco-reuse (`runs/eco-reuse.rst`) gives seventh-pass's sign-off figures exactly (setup +3.9 ps in
+`shift`, hold +0.9 ps at FF, 9,616 um2, 71.93 mW).
 
 | Target | Required | Measured |
 |---|---|---|
@@ -59,14 +65,18 @@ estimate. Earlier runs and what each decided are in `runs/index.rst`.
 
 ## Release 1.2
 
-Release 1.2 is version 2 of the macro, built by the flow of commit d063c94 as a functional ECO on
-the final routed database of release 1.1 (plan, Functional ECO). It is not signed off. The patched
-RTL is synthesized with the flow's settings, the cones of the six changed registers are copied into
-the database, 18 cells that fed only the old cones are swept, the new cells go into free sites with
-every other cell locked, and `repair_design` puts 46 repeaters on the changed nets alone. The 266
-changed nets are routed with every other net's wires held as special wiring, in two rounds in
-sessions of their own, so no wire of release 1.1 moves. The threshold voltage ECO and the final
-stage follow.
+Release 1.2 is version 2 of the macro, made as a functional ECO on the final routed database of
+release 1.1 (plan, Functional ECO). It is not signed off, and no commit builds it to a signed-off
+layout yet. Its base is release 1.1 (flow a5de6b6, RTL 4e8bc98). What changes: the patched RTL is
+synthesized with the flow's settings; the cones of the six changed registers are copied into the
+database, less the 42 nets that the base already computes; each new gate reads the nearest copy of
+its signal; 12 cells that fed only the old cones are swept; the new cells go into free sites with
+every other cell locked; `repair_design` puts 23 repeaters on the changed nets alone (flow
+699ca8f, run eco-reuse). The 188 changed nets are routed with every other net's wires held as
+special wiring, in rounds in sessions of their own, each checked by the router's checker around
+the new cells, so no wire of release 1.1 moves. The threshold voltage ECO and the final stage
+follow. The one routed and signed-off attempt so far is run eco-version2 (flow d063c94), which
+failed sign-off.
 
 Every view of both releases is rebuilt from a clean checkout with
 
@@ -84,12 +94,14 @@ Run times on this machine (15 cores, 47 GB, eight threads for the flow) have bee
 
 | Step | Time | Run |
 |---|---|---|
-| Synthesis to the final database and GDS of release 1.1 | 69 minutes to 1 hour 50 minutes; 2 hours 12 minutes in one clean run of a37b813 not recorded here | sixth-pass; eco-version2's base (with ECO trials beside it) |
+| Synthesis to the final database and GDS of release 1.1 | 69 minutes to 2 hours; 2 hours 12 minutes in one clean run of a37b813 not recorded here | sixth-pass; eco-reuse's base (with an ECO trial beside it) |
 | of which detailed routing | 36 to 66.5 minutes at 24.9 to 26.3 GB; 86 minutes at 26.2 GB in that run | seventh-pass; eco-version2's base; sixth-pass for the memory |
-| Hand-off views of release 1.1 | 5.5 minutes; 11 minutes in that run | eco-version2's base |
-| Sign-off run of release 1.1 | 34.5 minutes at four jobs, beside the ECO; about 30 minutes in that run | eco-version2's base |
-| Own checks and seen-to-fail inputs | 48 minutes at two threads, one at a time; 25 minutes at three jobs of two threads | seventh-pass; eco-version2's base |
+| Hand-off views of release 1.1 | 5.5 to 7 minutes; 11 minutes in that run | eco-version2's base; eco-reuse's base |
+| Sign-off run of release 1.1 | 34.5 to 46 minutes at four jobs, beside the ECO; about 30 minutes in that run | eco-version2's base; eco-reuse's base |
+| Own checks and seen-to-fail inputs | 48 minutes at two threads, one at a time; 25 to 47 minutes at three jobs of two threads | seventh-pass; eco-version2's base; eco-reuse's base |
 | ECO stage (netlists, cones, sweep, placement, repair, two route rounds, fill) at four threads | 46.5 minutes at 15.5 GB | eco-version2 |
+| ECO stage up to the first round (netlists, cones, sweep, placement, repair) at four threads | 21 to 22 minutes | eco-reuse |
+| One round of the ECO's route with held wires, at four threads | 30 minutes for 188 nets, up to 20 router iterations | eco-reuse |
 | ECO's threshold voltage ECO, final database and GDS | 4.5 minutes | eco-version2 |
 
 ## Release 1.1
@@ -100,9 +112,10 @@ the recorded figures among them. It closed what release 1.0 left open, the drop 
 against their 0.25% design share, with an M5 strap near every rail end that was more than 0.7 um
 from a stripe of its net (`runs/rail-ends.rst`), and a last hold repair on the last global route
 (`runs/sixth-pass.rst`). Release 1.0 (commit 2f6e689, run fifth-pass, flow 29c18df) passed sign-off
-with the rails at 0.446%. A rebuild of release 1.1 from a clean checkout is not identical to run
-seventh-pass: the first global route took one fewer extra iteration, and the layout ends with
-66,010 cells in place of 66,161 (`runs/eco-version2.rst`).
+with the rails at 0.446%. A rebuild of release 1.1 from a clean checkout was not identical to run
+seventh-pass in eco-version2 (66,010 cells in place of 66,161, `runs/eco-version2.rst`); the rebuild
+of run eco-reuse gives every figure that sign-off records as seventh-pass did
+(`runs/eco-reuse.rst`).
 
 ## Tools
 
@@ -137,7 +150,8 @@ checks never change it. The two sign-off runs record into `runs/signoff.csv` in 
 | `make eco_route` | timing ECO with new cells and a detailed route of the changed nets; not in the chain, since its detailed route passed 18 GB at four threads on the third routed database and was stopped (runs/eco-trial.rst). Its routing procedures are shared with the functional ECO; it has not run since |
 | `make views` | the hand-off set under `build/smvd/views/`: GDS, abstract LEF, Liberty at SS, TT and FF (each with an early file for min paths), netlist, SPEF and the SDC of both modes |
 | `make eco-source eco-synth` | the patched copy of the sources under `build/smvd_eco/src`, and its synthesis |
-| `make eco-patch` | the functional ECO on release 1.1's final database: cones, sweep, placement, repeaters, route of the changed nets with every other net's wires held (`ECO_ROUTE=held`, four threads), fill |
+| `make eco-patch` | the functional ECO on release 1.1's final database: cones less the nets that the base computes, nearest copies, sweep, placement, repeaters, route of the changed nets with every other net's wires held (`ECO_ROUTE=held`, four threads) in rounds of their own, each checked by the router's checker around the new cells, fill |
+| `make eco-checker-fault` | a short drawn on a copy of release 1.1's final database, which that check must count (part of `make checks-faults`) |
 | `make eco-final eco-views` | release 1.2's timing ECO, final database and GDS, and its hand-off set under `build/smvd_eco/views/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks of targets that `signoff` does not measure (`checks/`), among them the boundary arcs of the views against flat timing and two abutted copies on the views |
