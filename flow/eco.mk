@@ -13,8 +13,10 @@ ECO_SIGNOFF_OUT ?= build/signoff/smvd_eco
 ECO_CHECK_OUT ?= build/checks-eco
 ECO_ROUTE    ?= held
 ECO_ROUTE_BUDGET ?= 300
+# Held wires within this distance (database units) of a new cell's shapes above M1 are routed again
+ECO_CELL_MARGIN ?= 50
 ECO_THREADS  ?= 4
-ECO_PATCH_VARS = $(ECO_VARS) FILL_CELLS ECO_ROUTE ECO_ROUTE_BUDGET ECO_THREADS MAX_WIRE_LENGTH_UM SLEW_MARGIN_PCT CAP_MARGIN_PCT
+ECO_PATCH_VARS = $(ECO_VARS) FILL_CELLS ECO_ROUTE ECO_ROUTE_BUDGET ECO_CELL_MARGIN ECO_THREADS MAX_WIRE_LENGTH_UM SLEW_MARGIN_PCT CAP_MARGIN_PCT
 
 .PHONY: eco-source eco-synth eco-patch eco-final eco-views eco-picture eco-internal eco-internal-fault
 
@@ -79,7 +81,7 @@ $(ECO_OUT)/stamps/eco_patch: $(ECO_OUT)/synth.v $(ECO_OUT)/generic.v FORCE
 $(ECO_OUT)/filled.odb: $(ECO_OUT)/stamps/eco_patch
 	@mkdir -p $(ECO_OUT)/logs
 	rm -f $(ECO_OUT)/eco_round.txt $(ECO_OUT)/patched.odb
-	THREADS=$(ECO_THREADS) OUT=$(ECO_OUT) ECO_BASE=$(OUT) ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch.log flow/eco_patch.tcl \
+	THREADS=$(ECO_THREADS) OUT=$(ECO_OUT) ECO_BASE=$(OUT) ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) ECO_CELL_MARGIN=$(ECO_CELL_MARGIN) openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch.log flow/eco_patch.tcl \
 	  > $(ECO_OUT)/logs/eco_patch.out 2>&1 || { tail -40 $(ECO_OUT)/logs/eco_patch.out; exit 1; }
 	while [ -e $(ECO_OUT)/eco_round.txt ]; do \
 	  THREADS=$(ECO_THREADS) OUT=$(ECO_OUT) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) openroad -no_init -exit -log $(ECO_OUT)/logs/eco_round.log flow/eco_round.tcl \

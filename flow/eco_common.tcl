@@ -213,9 +213,16 @@ proc hold_wires {touched} {
     $net setSpecial
     dict set held [$net getName] [list $net $wire $swire $guides]
   }
-  # Access points stored by the base's route
-  # With them in the database, the router crashed writing its own (signal 11 in
-  # dbITerm::setAccessPoint) once it had routed around held nets.
+  clear_access_points
+  puts "eco: [dict size $held] nets held, $shapes shapes"
+  return $held
+}
+
+# Access points stored by an earlier route
+# With them in the database, the router crashed writing its own (signal 11 in
+# dbITerm::setAccessPoint) once it had routed around held nets.
+proc clear_access_points {} {
+  set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       $iterm clearPrefAccessPoints
@@ -224,8 +231,6 @@ proc hold_wires {touched} {
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point
   }
-  puts "eco: [dict size $held] nets held, $shapes shapes"
-  return $held
 }
 
 proc release_wires {held} {
@@ -315,6 +320,130 @@ proc read_markers {path} {
       box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]]
   }
   return $markers
+}
+
+# Signal nets with two pins or more and no wire, outside those given. The incremental global route
+# took the wires of nets whose pins the stage changed and then put back (port buffers' nets that
+# the cone read before its inputs moved to nearer copies), and a held net without a wire is never
+# routed: in run eco-rounds seven such nets stayed open through sign-off.
+proc nets_without_wires {skip} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $skip [$net getName]]
+        || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+
+# Nets outside those given whose wires lie on a new cell, on a layer that the cell's pins or
+# obstructions use, within the margin in database units (on the lowest routing layer, on the cell
+# itself: there the neighbours' pin access reaches to the cell's edge, 70 nets within 0.05 um in
+# run eco-rounds against 9 on the cells). The base routed over the free sites,
+# and a new flip-flop there (SDFHx1 has pins and obstructions on M2 and V1) met held M2 wires:
+# sign-off found two such shorts in run eco-rounds, which the router, with those nets held, did
+# not report.
+proc nets_over_cells {names skip margin} {
+  set block [ord::get_db_block]
+  set bottom [[[ord::get_db_tech] findRoutingLayer 1] getName]
+  set bin 10000
+  set bins {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no new cell $name in the database"
+    }
+    set master [$inst getMaster]
+    set layers {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne "NULL"} {
+            dict set layers [[$box getTechLayer] getName] 1
+          }
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] ne "NULL"} {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    }
+    set box [$inst getBBox]
+    set entry [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] [dict keys $layers] $name \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    lassign $entry x1 y1 x2 y2
+    for {set gx [expr {$x1 / $bin}]} {$gx <= $x2 / $bin} {incr gx} {
+      for {set gy [expr {$y1 / $bin}]} {$gy <= $y2 / $bin} {incr gy} {
+        dict lappend bins $gx,$gy $entry
+      }
+    }
+  }
+  set nets {}
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set found ""
+    while {$found eq "" && [$paths getNextPath $path]} {
+      while {$found eq "" && [$paths getNextShape $item]} {
+        set shape [$item cget -shape]
+        set near {}
+        for {set gx [expr {[$shape xMin] / $bin}]} {$gx <= [$shape xMax] / $bin} {incr gx} {
+          for {set gy [expr {[$shape yMin] / $bin}]} {$gy <= [$shape yMax] / $bin} {incr gy} {
+            if {[dict exists $bins $gx,$gy]} {
+              lappend near {*}[dict get $bins $gx,$gy]
+            }
+          }
+        }
+        if {![llength $near]} {
+          continue
+        }
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set shape_layers {}
+          foreach box [$via getBoxes] {
+            lappend shape_layers [[$box getTechLayer] getName]
+          }
+        } else {
+          set shape_layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach entry $near {
+          lassign $entry x1 y1 x2 y2 layers cell outline
+          foreach layer $shape_layers {
+            if {$layer ni $layers} {
+              continue
+            }
+            if {$layer eq $bottom} {
+              lassign $outline x1 y1 x2 y2
+            }
+            if {[$shape xMax] >= $x1 && [$shape xMin] <= $x2 && [$shape yMax] >= $y1 && [$shape yMin] <= $y2} {
+              set found "$cell on $layer"
+            }
+          }
+        }
+      }
+    }
+    if {$found ne ""} {
+      dict set nets [$net getName] $net
+      puts "eco: held net [$net getName] lies on new cell $found"
+    }
+  }
+  return $nets
 }
 
 # The checker works in tiles of seven global-route cells, and it reports false markers on their
@@ -519,6 +648,15 @@ proc route_held_round {routed more drc_report new_cells} {
     incr violations $checked
     set next [dict merge $next $named]
   }
+  # A net left without a wire is open, whatever the router counts
+  set open [nets_without_wires {}]
+  if {[dict size $open] > 0} {
+    puts "eco: [dict size $open] nets without wires after the round: [dict keys $open]"
+    if {$violations >= 0} {
+      incr violations [dict size $open]
+    }
+    set next [dict merge $next $open]
+  }
   foreach name [dict keys $next] {
     if {[dict exists $routed $name]} {
       dict unset next $name
@@ -527,10 +665,65 @@ proc route_held_round {routed more drc_report new_cells} {
   return [list $violations $next]
 }
 
+# The last round: the router on the whole routed design with every net an ordinary one. With the
+# other nets held as special wiring, the router does not see every rule against them: in run
+# eco-rounds the held rounds ended with no violation, and sign-off's routing check then found
+# corner spacings between routed and held wires next to the new cells, as in run eco-version2.
+# Here the router reads every wire as it stands and takes up only what its checks name. Returns
+# the router's violations, the checker's markers at the nets whose wires it changed, and those
+# nets.
+proc wire_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      dict set signatures [$net getName] [list [$wire count] [$wire length]]
+    }
+  }
+  return $signatures
+}
+
+proc route_regular_round {drc_report new_cells} {
+  set block [ord::get_db_block]
+  set before [wire_signatures]
+  clear_access_points
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
+  set messages [utl::teeStringEnd]
+  if {$failed} {
+    error "the last round of the route stopped: $message"
+  }
+  set violations [detailed_route_num_drvs]
+  set after [wire_signatures]
+  set changed {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} {
+      continue
+    }
+    set was [expr {[dict exists $before $name] ? [dict get $before $name] : ""}]
+    set now [expr {[dict exists $after $name] ? [dict get $after $name] : ""}]
+    if {$was ne $now} {
+      dict set changed $name $net
+    }
+  }
+  puts "eco: the last round changed the wires of [dict size $changed] nets: [dict keys $changed]"
+  lassign [check_routed $changed [file rootname $drc_report]_check.rpt [new_cell_boxes $new_cells]] checked named
+  puts "eco: router violations $violations, checker markers at changed nets $checked"
+  set open [nets_without_wires {}]
+  if {[dict size $open] > 0} {
+    puts "eco: [dict size $open] nets without wires after the last round: [dict keys $open]"
+  }
+  return [list $violations [expr {$checked + [dict size $open]}] $changed]
+}
+
 # The state between rounds: the round that comes next, the nets routed so far and those to take up
-proc write_round {path round routed more new_cells} {
+proc write_round {path round routed more new_cells {last 0}} {
   set file [open $path w]
   puts $file "round $round"
+  if {$last} {
+    puts $file "last 1"
+  }
   foreach name [dict keys $routed] {
     puts $file "routed $name"
   }
@@ -545,14 +738,14 @@ proc write_round {path round routed more new_cells} {
 
 proc read_round {path} {
   set block [ord::get_db_block]
-  set state [dict create round 0 routed {} more {} new {}]
+  set state [dict create round 0 routed {} more {} new {} last 0]
   set file [open $path]
   while {[gets $file line] >= 0} {
-    if {![regexp {^(round|routed|more|new) (.+)$} $line -> key value]} {
+    if {![regexp {^(round|last|routed|more|new) (.+)$} $line -> key value]} {
       error "$path: unparsed line: $line"
     }
-    if {$key eq "round"} {
-      dict set state round $value
+    if {$key in {round last}} {
+      dict set state $key $value
       continue
     }
     if {$key eq "new"} {
@@ -574,8 +767,10 @@ proc read_round {path} {
 # After a round: done, another round within the budget, or a stop
 proc after_round {out round routed violations more budget new_cells} {
   if {$violations == 0} {
-    file delete $out/eco_round.txt
-    return done
+    puts "eco: round $round leaves no violation, and round [expr {$round + 1}] routes the whole design with every net an ordinary one"
+    write_round $out/eco_round.txt [expr {$round + 1}] $routed {} $new_cells 1
+    write_db $out/eco_round.odb
+    return again
   }
   set total [expr {[dict size $routed] + [dict size $more]}]
   if {[dict size $more] == 0 || $total > $budget || $round >= 6} {

@@ -598,6 +598,81 @@ puts "eco: [llength $removed] cells of the old cones swept"
 refine $added_insts 6
 puts "eco: half-perimeter of the new cells' nets [format %.1f [expr {[cone_length $cone_insts] / 1000.0}]] um after the sweep"
 
+# Port-to-port paths
+# A path from an input port to an output port has a bound of its own (chain_pos to east_chain_pos,
+# 300 ps in both modes), and the base met it with 3.9 ps to spare in shift at SS. A new gate on a
+# net of such a path loads it: in run eco-rounds the XOR that reads chain_pos on its port
+# buffer's net, 14 um away, made the path miss by 0.5 ps at sign-off. A new gate that reads such a
+# net reads it through a buffer of its own, placed at the net's driver, so that the path sees one
+# buffer's input.
+set isolation_master [$db findMaster BUFx2_ASAP7_75t_R]
+if {$isolation_master eq "NULL"} {
+  error "no BUFx2_ASAP7_75t_R for the buffers on port-to-port paths"
+}
+proc port_path_net {net} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set from_port 0
+  foreach start [get_fanin -to $pin -startpoints_only -flat] {
+    if {[get_property $start is_port] && [get_property $start direction] eq "input"} {
+      set from_port 1
+    }
+  }
+  if {!$from_port} {
+    return 0
+  }
+  foreach end [get_fanout -from $pin -endpoints_only -flat] {
+    if {[get_property $end is_port] && [get_property $end direction] eq "output"} {
+      return 1
+    }
+  }
+  return 0
+}
+set isolated 0
+set new_loads {}
+foreach inst $cone_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+        || ![dict exists $pins_before [$net getName]]} {
+      continue
+    }
+    dict lappend new_loads [$net getName] $iterm
+  }
+}
+dict for {name iterms} $new_loads {
+  set net [$block findNet $name]
+  if {![port_path_net $net]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $isolation_master eco_isolation_$isolated]
+  set output [odb::dbNet_create $block eco_isolated_$isolated]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+    }
+  }
+  $buffer setPlacementStatus PLACED
+  lappend added_insts $buffer
+  puts "eco: [llength $iterms] new loads on port-to-port net $name read it through [$buffer getName]"
+  incr isolated
+}
+puts "eco: $isolated buffers on port-to-port paths"
+
 # Each scan enable buffer starts at its flip-flop
 foreach buffer $enable_buffers {
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
@@ -826,7 +901,20 @@ if {$::env(ECO_ROUTE) eq "none"} {
       lappend new_cells [$inst getName]
     }
   }
-  write_round $out/eco_round.txt 1 $touched {} $new_cells
+  # The first round also routes the nets that lost their wires in the incremental global route,
+  # and the nets whose held wires would lie on a new cell
+  set lost [nets_without_wires $touched]
+  puts "eco: [dict size $lost] nets without wires after the incremental global route: [dict keys $lost]"
+  set covering [nets_over_cells $new_cells [dict merge $touched $lost] $::env(ECO_CELL_MARGIN)]
+  puts "eco: [dict size $covering] held nets lie on new cells"
+  set more [dict merge $lost $covering]
+  dict for {name net} $more {
+    if {[llength [$net getBTerms]] > 0} {
+      error "port net $name would be routed again, with its piece to the port"
+    }
+  }
+  lappend changes eco_nets_without_wires [dict size $lost] eco_nets_on_new_cells [dict size $covering]
+  write_round $out/eco_round.txt 1 $touched $more $new_cells
   write_db $out/eco_round.odb
   lappend changes eco_patch_minutes [expr {([clock seconds] - $started) / 60}]
   write_changes $out/eco_patch.rpt $changes

@@ -11,16 +11,30 @@ set state [read_round $out/eco_round.txt]
 set round [dict get $state round]
 set routed [dict get $state routed]
 set more [dict get $state more]
-puts "eco: round $round routes [dict size $routed] nets and takes up [dict size $more]"
-lassign [route_held_round $routed $more $out/eco_patch_drc.rpt [dict get $state new]] violations next
-set routed [dict merge $routed $more]
-set changes [list eco_route_round${round}_nets_added [dict size $more] eco_route_round${round}_violations $violations]
-if {[after_round $out $round $routed $violations $next $::env(ECO_ROUTE_BUDGET) [dict get $state new]] eq "again"} {
+if {![dict get $state last]} {
+  puts "eco: round $round routes [dict size $routed] nets and takes up [dict size $more]"
+  lassign [route_held_round $routed $more $out/eco_patch_drc.rpt [dict get $state new]] violations next
+  set routed [dict merge $routed $more]
+  set changes [list eco_route_round${round}_nets_added [dict size $more] eco_route_round${round}_violations $violations]
+  if {[after_round $out $round $routed $violations $next $::env(ECO_ROUTE_BUDGET) [dict get $state new]] ne "again"} {
+    error "after_round ended the route without its last round"
+  }
   append_changes $out/eco_patch.rpt [concat $changes eco_round${round}_minutes [expr {([clock seconds] - $started) / 60}]]
   exit
 }
 
-lappend changes eco_nets_routed [dict size $routed] router_violations $violations
+# The last round, on the whole design with every net an ordinary one
+puts "eco: round $round, the last, routes the whole design after [dict size $routed] nets with held wires"
+lassign [route_regular_round $out/eco_patch_drc.rpt [dict get $state new]] violations checked changed
+set changes [list eco_route_round${round}_violations $violations eco_route_round${round}_checker_markers $checked \
+  eco_route_round${round}_nets_changed [dict size $changed]]
+set all [dict merge $routed $changed]
+file delete $out/eco_round.txt
+if {$violations != 0 || $checked != 0} {
+  append_changes $out/eco_patch.rpt $changes
+  error "the last round of the route leaves $violations router violations and $checked checker markers and open nets ($out/eco_patch_drc.rpt)"
+}
+lappend changes eco_nets_routed [dict size $all] router_violations $violations
 check_antennas
 global_connect
 check_placement -verbose
