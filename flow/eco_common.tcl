@@ -683,15 +683,15 @@ proc wire_signatures {} {
   return $signatures
 }
 
+# The access points that the held round stored stay: run on the round's result with them
+# cleared, the router stopped 20 minutes in on a pin without access (DRT-1231) on a net that no
+# round had touched. route_changed takes such a net's wires up and runs the router again.
 proc route_regular_round {drc_report new_cells} {
   set block [ord::get_db_block]
   set before [wire_signatures]
-  clear_access_points
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
-  set messages [utl::teeStringEnd]
-  if {$failed} {
-    error "the last round of the route stopped: $message"
+  set stuck [route_changed {} $drc_report all]
+  if {[llength $stuck]} {
+    puts "eco: the router stopped on pins without access and ran again: $stuck"
   }
   set violations [detailed_route_num_drvs]
   set after [wire_signatures]
