@@ -15,8 +15,11 @@ ECO_ROUTE    ?= held
 ECO_ROUTE_BUDGET ?= 300
 # Held wires within this distance (database units) of a new cell's shapes above M1 are routed again
 ECO_CELL_MARGIN ?= 50
+# Rounds with the other nets' wires held before the last round, and the last round's thread count
+ECO_HELD_ROUNDS ?= 1
+ECO_LAST_THREADS ?= 8
 ECO_THREADS  ?= 4
-ECO_PATCH_VARS = $(ECO_VARS) FILL_CELLS ECO_ROUTE ECO_ROUTE_BUDGET ECO_CELL_MARGIN ECO_THREADS MAX_WIRE_LENGTH_UM SLEW_MARGIN_PCT CAP_MARGIN_PCT
+ECO_PATCH_VARS = $(ECO_VARS) FILL_CELLS ECO_ROUTE ECO_ROUTE_BUDGET ECO_CELL_MARGIN ECO_HELD_ROUNDS ECO_LAST_THREADS ECO_THREADS MAX_WIRE_LENGTH_UM SLEW_MARGIN_PCT CAP_MARGIN_PCT
 
 .PHONY: eco-source eco-synth eco-patch eco-final eco-views eco-picture eco-internal eco-internal-fault
 
@@ -84,7 +87,8 @@ $(ECO_OUT)/filled.odb: $(ECO_OUT)/stamps/eco_patch
 	THREADS=$(ECO_THREADS) OUT=$(ECO_OUT) ECO_BASE=$(OUT) ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) ECO_CELL_MARGIN=$(ECO_CELL_MARGIN) openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch.log flow/eco_patch.tcl \
 	  > $(ECO_OUT)/logs/eco_patch.out 2>&1 || { tail -40 $(ECO_OUT)/logs/eco_patch.out; exit 1; }
 	while [ -e $(ECO_OUT)/eco_round.txt ]; do \
-	  THREADS=$(ECO_THREADS) OUT=$(ECO_OUT) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) openroad -no_init -exit -log $(ECO_OUT)/logs/eco_round.log flow/eco_round.tcl \
+	  THREADS=$(ECO_THREADS) OUT=$(ECO_OUT) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) ECO_HELD_ROUNDS=$(ECO_HELD_ROUNDS) \
+	    ECO_LAST_THREADS=$(ECO_LAST_THREADS) openroad -no_init -exit -log $(ECO_OUT)/logs/eco_round.log flow/eco_round.tcl \
 	    >> $(ECO_OUT)/logs/eco_round.out 2>&1 || { tail -40 $(ECO_OUT)/logs/eco_round.out; exit 1; }; \
 	done
 	test -e $(ECO_OUT)/patched.odb

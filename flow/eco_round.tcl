@@ -16,15 +16,19 @@ if {![dict get $state last]} {
   lassign [route_held_round $routed $more $out/eco_patch_drc.rpt [dict get $state new]] violations next
   set routed [dict merge $routed $more]
   set changes [list eco_route_round${round}_nets_added [dict size $more] eco_route_round${round}_violations $violations]
-  if {[after_round $out $round $routed $violations $next $::env(ECO_ROUTE_BUDGET) [dict get $state new]] ne "again"} {
+  if {[after_round $out $round $routed $violations $next $::env(ECO_ROUTE_BUDGET) [dict get $state new] \
+        $::env(ECO_HELD_ROUNDS)] ne "again"} {
     error "after_round ended the route without its last round"
   }
   append_changes $out/eco_patch.rpt [concat $changes eco_round${round}_minutes [expr {([clock seconds] - $started) / 60}]]
   exit
 }
 
-# The last round, on the whole design with every net an ordinary one
-puts "eco: round $round, the last, routes the whole design after [dict size $routed] nets with held wires"
+# The last round, on the whole design with every net an ordinary one, at a thread count of its own
+# (ECO_LAST_THREADS): every one of its passes covers the whole die, 12 minutes and 26 GB at eight
+# threads in the trial on run eco-rounds' layout
+set_thread_count $::env(ECO_LAST_THREADS)
+puts "eco: round $round, the last, routes the whole design after [dict size $routed] nets with held wires, at $::env(ECO_LAST_THREADS) threads"
 lassign [route_regular_round $out/eco_patch_drc.rpt [dict get $state new]] violations checked changed
 set changes [list eco_route_round${round}_violations $violations eco_route_round${round}_checker_markers $checked \
   eco_route_round${round}_nets_changed [dict size $changed]]
