@@ -260,9 +260,9 @@ direction, edge, layer and track, and the constraints are the same files.
 The chip team takes again:
 
 * the GDS, since cells are added in free sites and some removed, and the changed nets routed
-  again while every other wire stays (106 added, 23 of them repeaters, 12 removed and 188 nets in
-  the stage of run eco-reuse, whose route had not ended when recorded; 171, 18 and 266 in run
-  eco-version2);
+  again (106 added, 23 of them repeaters, 12 removed and 216 nets rerouted in run eco-rounds; the
+  stage of 1f6a67e adds 3 buffers more, and its last round may move other wires, the forwarded
+  clocks' and clock trunk nets' among them, as it did in a trial);
 * the Liberty views at SS, TT and FF with their early files, which are written anew from the
   ECO's layout (``build/smvd_eco/views``), although no port's arc is meant to change;
 * the netlist and the SPEF;
@@ -272,10 +272,10 @@ The chip team takes again:
 
 The host rule of Slot reuse is unchanged. The bit only shows where it is broken.
 
-Release 1.2 is not signed off. The views of run eco-version2 were built, but its sign-off failed on
-shorts, spacings and two opens of its route and on two port nets, and it missed the ECO's goal on
-cells added; the stage of run eco-reuse has had no sign-off run. The chip team keeps the views of
-release 1.1 until release 1.2 is signed off.
+Release 1.2 is not signed off. The views of runs eco-version2 and eco-rounds were built, but both
+failed sign-off on their routes: eco-rounds on 8 open nets, shorts at the new flip-flops and corner
+spacings against held wires, and on the port path from ``chain_pos`` to ``east_chain_pos``, 0.5 ps
+short in ``shift``. The chip team keeps the views of release 1.1 until release 1.2 is signed off.
 
 Not checked
 -----------

@@ -484,7 +484,11 @@ The ECO stage (``flow/eco_patch.tcl``) works as follows:
    cells on the same registers and ports) is read from that gate's net in the database, as long as
    the gate is still there, and the cone stops at it. The rest of the cone is copied into the
    database. Registers keep their RTL names, so the cone's inputs are found by name, and inputs
-   from ports are taken after their port buffers, past any hold buffer ahead of those. New
+   from ports are taken after their port buffers, past any hold buffer ahead of those. A new gate
+   that reads a net on a path from an input port to an output port (``chain_pos`` to
+   ``east_chain_pos`` and two others on this ECO) reads it through a buffer of its own, placed at
+   the net's driver, since those paths have bounds of their own with little to spare: in run
+   eco-rounds an XOR on the port buffer's net of ``chain_pos`` made that path miss by 0.5 ps. New
    flip-flops are the scan version of the mapped cell and take the clock and scan enable of the
    register on the same clock net whose name is closest to their own, so they hang on an existing
    leaf or gate of the tree. The scan enable goes through a buffer of the new flip-flop's own, from
@@ -505,14 +509,29 @@ The ECO stage (``flow/eco_patch.tcl``) works as follows:
    legalized into free sites with every other cell locked.
 8. Only the nets whose pins changed are routed again, in an incremental global route and a
    detailed route in which every other net is held as special wiring that the router cannot take
-   up (``ECO_ROUTE=held``). After each round the held wires are released and the router's checker
-   runs in boxes around the new cells (cells within 20 um share a box, 3 um wider all round),
-   since the router does not see every rule against special wiring: on run eco-reuse it found 8
-   shorts on M2 against held wires that the router had not reported. An
-   untouched net that the router or the checker names next to a changed net is taken into the
-   next round, within a budget of 300 nets and six rounds in all. A marker of the checker within
+   up (``ECO_ROUTE=held``). The first round also routes two kinds of net that the stage did not
+   change. The incremental global route takes the wires of every net whose pins the stage changed
+   on the way, also where they came back as they were (8 nets on this ECO, port buffers' nets that
+   the cone read before its inputs moved to nearer copies), and a held net without a wire is never
+   routed; and the base routed over the free sites, so a held net can have wires on a new cell, on
+   a layer of its pins or obstructions (18 nets, all on M2 over the three new flip-flops, whose
+   SDFHx1 has pins and obstructions there). Run eco-rounds left both kinds open or shorted at
+   sign-off. After the held round the wires are released and the router's checker runs in boxes
+   around the new cells (cells within 20 um share a box, 3 um wider all round); a marker within
    0.1 um of the edge of one of its tiles (seven global-route cells) counts only if it comes back
-   in a box of its own, since the checker reports false markers there.
+   in a box of its own, since the checker reports false markers there. The number of held rounds
+   is ``ECO_HELD_ROUNDS`` (one); with more, an untouched net that the router or the checker names
+   next to a changed net, or that is left without a wire, is taken into the next, within a budget
+   of 300 nets and six rounds in all.
+   Then a last round runs the router over the whole design with every net an ordinary one, at
+   ``ECO_LAST_THREADS`` (eight), since with the other nets held it does not see corner spacing
+   against them: run eco-version2 left 45 such spacings and run eco-rounds 37, some far from the
+   new cells, where the boxed checker does not look. It takes up only the nets that its checks
+   name, and so also ends what the held round leaves. A pin without an access point there takes up
+   its net and its neighbours' nets, and the router runs again. That round must end with no router
+   violation, no checker marker at the nets whose wires it changed, and no net without a wire. On
+   run eco-rounds' layout, in a trial, it ended 105 violations in 60 minutes and changed the wires
+   of 97 nets, clock trunk nets among them.
 9. The fillers are placed again, and the result goes through the threshold voltage ECO and the
    final stage of the flow, in the ECO's own build folder.
 

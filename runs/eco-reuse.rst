@@ -140,8 +140,9 @@ The route
 The first round routed the 188 changed nets at four threads with every other net held. The router
 stopped at 20 iterations with 8 violations, which it had reached at the seventh. The checker then
 ran in the five boxes and found 22 markers, of which 15 lay on tile edges and were checked again
-in boxes of their own, and 8 counted: shorts on M2 between a changed net and a held one, which the
-router had not reported::
+in boxes of their own, and 8 counted: shorts on M2 between a changed net and a held one. They are
+the same 8 shorts that the router's own report of the round holds; this record first said that the
+router had not reported them, which ``eco-rounds.rst`` corrects::
 
     eco: checker: Short on M2 at 99607 65520 99671 65538 (_00919_ net812)
     eco: checker: Short on M2 at 95863 83502 95927 83520 (_04511_ clknet_leaf_98_clk_trunk_net4260_regs)
@@ -150,8 +151,7 @@ router had not reported::
     eco: router violations 8, checker markers at routed nets 8
     eco: round 1 leaves 16 violations, and round 2 takes up _24300_ _24241_ _00927_ _24465_ clknet_leaf_98_clk_trunk_net4260_regs {u_interp0.vertical\[2\].u_lane.inverted\[62\]} net2531 _00919_
 
-So the check finds what eco-version2's sign-off found (shorts against held wires that the router
-does not see) before the layout is written. The round took 61 minutes: about 30 for the route and about
+So in this round the check added nothing to the router's own report. The round took 61 minutes: about 30 for the route and about
 as long for the checker, most of it in the 15 checks again, each of which reads the whole design
 anew. One net taken up is a leaf net of the clock tree (``clknet_leaf_98``), whose wires would
 then move.

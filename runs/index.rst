@@ -252,3 +252,14 @@ figures are the ``signoff`` command's, worst over its corners.
      - base 66,161; ECO placement 66,255
      - base 9,616 (sign-off)
      - ``eco-reuse.rst``
+   * - eco-rounds
+     - ECO: version 2 (``eco/``), flow 699ca8f, on eco-reuse's base
+     - eco-reuse's route ended (second round, 196 nets, 0 router violations), fill, threshold voltage ECO, GDS, views, sign-off
+     - -0.5 (sign-off, ``shift``, ``chain_pos`` to ``east_chain_pos``)
+     - -0.5 (sign-off)
+     - +1.3 at FF (sign-off)
+     - none (incremental global route)
+     - 0 (router); sign-off: 8 open nets, shorts at the new flip-flops, 37 corner spacings
+     - 66,255
+     - SIGNOFF FAIL: routing, lvs, parasitics, slack; drc, electrical and goals only on stale pending rows
+     - ``eco-rounds.rst``

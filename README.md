@@ -13,20 +13,22 @@ review), and the runs that decided something are in `runs/`.
 
 | Design | Layout | Sign-off | Own checks |
 |---|---|---|---|
-| version 1, release 1.1 (`signoff/smvd.toml`) | release 1.1 rebuilt by `make signoff` from an empty build folder, the base of run eco-reuse; every figure that sign-off records equals run seventh-pass's | SIGNOFF PASS, 28 passed with the lock compared | pass; all 14 seen-to-fail inputs fail |
-| version 2, release 1.2 (`signoff/smvd_eco.toml`) | run eco-reuse: the ECO stage of 699ca8f placed its 106 new cells on that base; its route had not ended when the run was recorded | not signed off: the last sign-off run (eco-version2, an earlier stage) gave **SIGNOFF FAIL**; its open items are in `signoff/pending` | not run |
+| version 1, release 1.1 (`signoff/smvd.toml`) | release 1.1 rebuilt by `make signoff` from an empty build folder, the base of runs eco-reuse and eco-rounds; every figure that sign-off records equals run seventh-pass's | SIGNOFF PASS, 28 passed with the lock compared (again in eco-rounds) | pass; all 14 seen-to-fail inputs fail (again in eco-rounds) |
+| version 2, release 1.2 (`signoff/smvd_eco.toml`) | run eco-rounds: the ECO stage of 699ca8f, routed to the end on that base | **SIGNOFF FAIL**: 8 open nets, shorts at the new flip-flops, 37 corner spacings and a port path 0.5 ps short; drc, electrical and goals pass; open items in `signoff/pending` | not run |
 
-Release 1.2 is not signed off. Its first routed ECO (`runs/eco-version2.rst`) failed sign-off on
-shorts, corner spacings and two opens of the route with held wires, on two port nets without a
-buffer, and on 171 cells added against the goal of 125. The stage now reads inputs behind their
-port buffers, reuses 42 nets of the cone that the base already computes, joins each new gate to the
-nearest copy of its signal, and checks each round's route with the router's checker; it places 106
-cells (23 of them repeaters) and routes 188 nets, but its route had not ended when run eco-reuse
-was recorded (`runs/eco-reuse.rst`). The RTL of version 1 is frozen at
-4e8bc98 and the die at 232.2 by 116.1 um. Version 2 adds the sticky `STATUS.conflict` bit and reads
-version 2 in `ID` (interface, Slot reuse and Versions). Its change lives as patches in `eco/`,
-which make applies to a copy, so `rtl/`, `tb/` and the flow of release 1.1 stay as they were and
-make still rebuilds release 1.1.
+Release 1.2 is not signed off. Its ECO run eco-rounds (`runs/eco-rounds.rst`) placed 106 cells,
+removed 12 and moved none, within every goal, and passed the frozen, equivalence, drc and
+electrical checks, but its route with held wires left 8 nets open, shorted held M2 wires to the
+new flip-flops, and broke corner spacing against held wires that the router does not see; a new
+XOR also made the port path from `chain_pos` to `east_chain_pos` 0.5 ps short in `shift`. Each
+cause was traced in the databases. The stage of 1f6a67e routes those nets in its held round,
+reads port-to-port nets through a buffer of its own, and ends with a round of the router on the
+whole design with every net an ordinary one, which ended all 105 violations of eco-rounds'
+layout in a trial; its own run had not been signed off when this was written. The RTL of
+version 1 is frozen at 4e8bc98 and the die at 232.2 by 116.1 um. Version 2 adds the sticky
+`STATUS.conflict` bit and reads version 2 in `ID` (interface, Slot reuse and Versions). Its
+change lives as patches in `eco/`, which make applies to a copy, so `rtl/`, `tb/` and the flow of
+release 1.1 stay as they were and make still rebuilds release 1.1.
 
 ## Targets and results
 
@@ -67,16 +69,18 @@ estimate. Earlier runs and what each decided are in `runs/index.rst`.
 
 Release 1.2 is version 2 of the macro, made as a functional ECO on the final routed database of
 release 1.1 (plan, Functional ECO). It is not signed off, and no commit builds it to a signed-off
-layout yet. Its base is release 1.1 (flow a5de6b6, RTL 4e8bc98). What changes: the patched RTL is
-synthesized with the flow's settings; the cones of the six changed registers are copied into the
-database, less the 42 nets that the base already computes; each new gate reads the nearest copy of
-its signal; 12 cells that fed only the old cones are swept; the new cells go into free sites with
-every other cell locked; `repair_design` puts 23 repeaters on the changed nets alone (flow
-699ca8f, run eco-reuse). The 188 changed nets are routed with every other net's wires held as
-special wiring, in rounds in sessions of their own, each checked by the router's checker around
-the new cells, so no wire of release 1.1 moves. The threshold voltage ECO and the final stage
-follow. The one routed and signed-off attempt so far is run eco-version2 (flow d063c94), which
-failed sign-off.
+layout yet. Its base is release 1.1 (flow a5de6b6, RTL 4e8bc98). What changes, in the stage of
+1f6a67e: the patched RTL is synthesized with the flow's settings; the cones of the six changed
+registers are copied into the database, less the 42 nets that the base already computes; each new
+gate reads the nearest copy of its signal, and a net on a port-to-port path through a buffer of
+its own (three such buffers); 12 cells that fed only the old cones are swept; the new cells go
+into free sites with every other cell locked; `repair_design` puts 23 repeaters on the changed
+nets alone. The changed nets, the nets that the incremental global route left without wires and
+the held nets whose wires lie on a new cell (217 in all) are routed in one round with every other
+net's wires held as special wiring; a last round then runs the router over the whole design with
+every net an ordinary one, which takes up only what its checks name. The threshold voltage ECO
+and the final stage follow. The routed and signed-off attempts so far are runs eco-version2 (flow
+d063c94) and eco-rounds (flow 699ca8f), and both failed sign-off.
 
 Every view of both releases is rebuilt from a clean checkout with
 
@@ -97,12 +101,15 @@ Run times on this machine (15 cores, 47 GB, eight threads for the flow) have bee
 | Synthesis to the final database and GDS of release 1.1 | 69 minutes to 2 hours; 2 hours 12 minutes in one clean run of a37b813 not recorded here | sixth-pass; eco-reuse's base (with an ECO trial beside it) |
 | of which detailed routing | 36 to 66.5 minutes at 24.9 to 26.3 GB; 86 minutes at 26.2 GB in that run | seventh-pass; eco-version2's base; sixth-pass for the memory |
 | Hand-off views of release 1.1 | 5.5 to 7 minutes; 11 minutes in that run | eco-version2's base; eco-reuse's base |
-| Sign-off run of release 1.1 | 34.5 to 46 minutes at four jobs, beside the ECO; about 30 minutes in that run | eco-version2's base; eco-reuse's base |
-| Own checks and seen-to-fail inputs | 48 minutes at two threads, one at a time; 25 to 47 minutes at three jobs of two threads | seventh-pass; eco-version2's base; eco-reuse's base |
+| Sign-off run of release 1.1 | 34.5 to 46 minutes at four jobs, beside the ECO; about 30 minutes in that run | eco-version2's base; eco-reuse's and eco-rounds' base |
+| Own checks and seen-to-fail inputs | 48 minutes at two threads, one at a time; 25 to 52 minutes at three jobs of two threads | seventh-pass; eco-version2's base; eco-reuse's base, eco-rounds' base |
 | ECO stage (netlists, cones, sweep, placement, repair, two route rounds, fill) at four threads | 46.5 minutes at 15.5 GB | eco-version2 |
 | ECO stage up to the first round (netlists, cones, sweep, placement, repair) at four threads | 21 to 22 minutes | eco-reuse |
-| One round of the ECO's route with held wires, at four threads | 30 minutes for 188 nets, up to 20 router iterations | eco-reuse |
-| ECO's threshold voltage ECO, final database and GDS | 4.5 minutes | eco-version2 |
+| One round of the ECO's route with held wires, at four threads | 27 to 61 minutes for 188 to 217 nets (pin access 8, route 15, checker 5 in the shortest) | eco-rounds; eco-reuse (with the base's sign-off beside it) |
+| Last round of the ECO's route, the whole design with every net an ordinary one, at eight threads | 60 minutes at up to 26 GB, in a trial | eco-rounds |
+| ECO's threshold voltage ECO, final database and GDS | 4.5 to 13 minutes | eco-version2; eco-rounds |
+| ECO's hand-off views | 11 minutes | eco-rounds |
+| Sign-off run of release 1.2 | 53 minutes at four jobs | eco-rounds |
 
 ## Release 1.1
 
