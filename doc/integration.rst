@@ -259,10 +259,10 @@ direction, edge, layer and track, and the constraints are the same files.
 
 The chip team takes again:
 
-* the GDS, since cells are added in free sites and some removed, and the changed nets routed
-  again (106 added, 23 of them repeaters, 12 removed and 216 nets rerouted in run eco-rounds; the
-  stage of 1f6a67e adds 3 buffers more, and its last round may move other wires, the forwarded
-  clocks' and clock trunk nets' among them, as it did in a trial);
+* the GDS, since cells are added in free sites and some removed, and nets routed again: in run
+  eco-last-round 109 cells added (23 repeaters and 3 buffers on port-to-port nets among them), 12
+  removed, and the wires of the changed nets and of 111 more that the last round of the route
+  took up, the forwarded clocks' and clock trunk nets' among them;
 * the Liberty views at SS, TT and FF with their early files, which are written anew from the
   ECO's layout (``build/smvd_eco/views``), although no port's arc is meant to change;
 * the netlist and the SPEF;
@@ -272,10 +272,12 @@ The chip team takes again:
 
 The host rule of Slot reuse is unchanged. The bit only shows where it is broken.
 
-Release 1.2 is not signed off. The views of runs eco-version2 and eco-rounds were built, but both
-failed sign-off on their routes: eco-rounds on 8 open nets, shorts at the new flip-flops and corner
-spacings against held wires, and on the port path from ``chain_pos`` to ``east_chain_pos``, 0.5 ps
-short in ``shift``. The chip team keeps the views of release 1.1 until release 1.2 is signed off.
+Release 1.2 is not signed off. The views of runs eco-version2, eco-rounds and eco-last-round were
+built, and all three failed sign-off; the last on one open net (``net3513``, which feeds the output
+buffer of the forwarded clock ``east_clk``, so that its views' forward arc rests on partial
+parasitics) and on the port path from ``chain_pos`` to ``east_chain_pos``, 0.8 ps short in
+``shift``. The chip team keeps the views of
+release 1.1 until release 1.2 is signed off.
 
 Not checked
 -----------

@@ -263,3 +263,14 @@ figures are the ``signoff`` command's, worst over its corners.
      - 66,255
      - SIGNOFF FAIL: routing, lvs, parasitics, slack; drc, electrical and goals only on stale pending rows
      - ``eco-rounds.rst``
+   * - eco-last-round
+     - ECO: version 2 (``eco/``), flow 1f6a67e, on eco-reuse's base
+     - 109 cells added (23 repeaters, 3 buffers on port-to-port nets), 12 removed, none moved; 217 nets in one held round, then the last round on the whole design (111 nets changed); fill, threshold voltage ECO, GDS, views, sign-off, own checks
+     - -0.8 (sign-off, ``shift``, ``chain_pos`` to ``east_chain_pos``)
+     - -0.8 (sign-off)
+     - +1.0 at FF (sign-off)
+     - none (incremental global route)
+     - 0 (router); sign-off: 1 open net
+     - 66,258
+     - SIGNOFF FAIL: slack; routing, lvs, parasitics and goals (nets rerouted 325 against 300) open; drc and electrical only on stale pending rows
+     - ``eco-last-round.rst``

@@ -14,21 +14,21 @@ review), and the runs that decided something are in `runs/`.
 | Design | Layout | Sign-off | Own checks |
 |---|---|---|---|
 | version 1, release 1.1 (`signoff/smvd.toml`) | release 1.1 rebuilt by `make signoff` from an empty build folder, the base of runs eco-reuse and eco-rounds; every figure that sign-off records equals run seventh-pass's | SIGNOFF PASS, 28 passed with the lock compared (again in eco-rounds) | pass; all 14 seen-to-fail inputs fail (again in eco-rounds) |
-| version 2, release 1.2 (`signoff/smvd_eco.toml`) | run eco-rounds: the ECO stage of 699ca8f, routed to the end on that base | **SIGNOFF FAIL**: 8 open nets, shorts at the new flip-flops, 37 corner spacings and a port path 0.5 ps short; drc, electrical and goals pass; open items in `signoff/pending` | not run |
+| version 2, release 1.2 (`signoff/smvd_eco.toml`) | run eco-last-round: the ECO stage of 1f6a67e on that base | **SIGNOFF FAIL**: one open net (`net3513`) and the port path from `chain_pos` to `east_chain_pos` 0.8 ps short in `shift` at SS; frozen, equiv, rtl, drc, electrical, ir and power pass, cells added 109, removed 12, moved 0 within their goals, nets rerouted 325 against the goal of 300; open items in `signoff/pending` | pass, run by hand beside sign-off; the forwarded clock's figures rest on the open net's partial parasitics |
 
-Release 1.2 is not signed off. Its ECO run eco-rounds (`runs/eco-rounds.rst`) placed 106 cells,
-removed 12 and moved none, within every goal, and passed the frozen, equivalence, drc and
-electrical checks, but its route with held wires left 8 nets open, shorted held M2 wires to the
-new flip-flops, and broke corner spacing against held wires that the router does not see; a new
-XOR also made the port path from `chain_pos` to `east_chain_pos` 0.5 ps short in `shift`. Each
-cause was traced in the databases. The stage of 1f6a67e routes those nets in its held round,
-reads port-to-port nets through a buffer of its own, and ends with a round of the router on the
-whole design with every net an ordinary one, which ended all 105 violations of eco-rounds'
-layout in a trial; its own run had not been signed off when this was written. The RTL of
-version 1 is frozen at 4e8bc98 and the die at 232.2 by 116.1 um. Version 2 adds the sticky
-`STATUS.conflict` bit and reads version 2 in `ID` (interface, Slot reuse and Versions). Its
-change lives as patches in `eco/`, which make applies to a copy, so `rtl/`, `tb/` and the flow of
-release 1.1 stay as they were and make still rebuilds release 1.1.
+Release 1.2 is not signed off. Its last ECO run, eco-last-round (`runs/eco-last-round.rst`), ends
+what sign-off of run eco-rounds (`runs/eco-rounds.rst`) found in the route: the shorts at the new
+flip-flops, seven of its eight open nets and the corner spacings against held wires. Two items
+remain. `net3513`, the last net of the forwarded clock `east_clk` ahead of its output buffer, is open
+in the GDS after the last round of the route, which counted no violation on it; and the port path
+from `chain_pos` to `east_chain_pos` is 0.8 ps short in `shift` at SS (the base has 3.9 ps), which
+the threshold voltage ECO, timing only `func`, does not see. Every own check passes on the ECO's
+layout and views, but the forward delay and the pair check's forwarded clock rest on that open
+net's partial parasitics. The RTL of version 1 is
+frozen at 4e8bc98 and the die at 232.2 by 116.1 um. Version 2 adds the sticky `STATUS.conflict`
+bit and reads version 2 in `ID` (interface, Slot reuse and Versions). Its change lives as patches
+in `eco/`, which make applies to a copy, so `rtl/`, `tb/` and the flow of release 1.1 stay as they
+were and make still rebuilds release 1.1.
 
 ## Targets and results
 
@@ -80,7 +80,8 @@ the held nets whose wires lie on a new cell (217 in all) are routed in one round
 net's wires held as special wiring; a last round then runs the router over the whole design with
 every net an ordinary one, which takes up only what its checks name. The threshold voltage ECO
 and the final stage follow. The routed and signed-off attempts so far are runs eco-version2 (flow
-d063c94) and eco-rounds (flow 699ca8f), and both failed sign-off.
+d063c94), eco-rounds (flow 699ca8f) and eco-last-round (flow 1f6a67e), and all three failed
+sign-off.
 
 Every view of both releases is rebuilt from a clean checkout with
 
@@ -104,12 +105,12 @@ Run times on this machine (15 cores, 47 GB, eight threads for the flow) have bee
 | Sign-off run of release 1.1 | 34.5 to 46 minutes at four jobs, beside the ECO; about 30 minutes in that run | eco-version2's base; eco-reuse's and eco-rounds' base |
 | Own checks and seen-to-fail inputs | 48 minutes at two threads, one at a time; 25 to 52 minutes at three jobs of two threads | seventh-pass; eco-version2's base; eco-reuse's base, eco-rounds' base |
 | ECO stage (netlists, cones, sweep, placement, repair, two route rounds, fill) at four threads | 46.5 minutes at 15.5 GB | eco-version2 |
-| ECO stage up to the first round (netlists, cones, sweep, placement, repair) at four threads | 21 to 22 minutes | eco-reuse |
+| ECO stage up to the first round (netlists, cones, sweep, placement, repair) at four threads | 21 to 26 minutes | eco-reuse; eco-last-round |
 | One round of the ECO's route with held wires, at four threads | 27 to 61 minutes for 188 to 217 nets (pin access 8, route 15, checker 5 in the shortest) | eco-rounds; eco-reuse (with the base's sign-off beside it) |
-| Last round of the ECO's route, the whole design with every net an ordinary one, at eight threads | 60 minutes at up to 26 GB, in a trial | eco-rounds |
+| Last round of the ECO's route, the whole design with every net an ordinary one, at eight threads | 60 to 71 minutes at up to 27.6 GB, each with one stop on a pin without access | eco-rounds (trial); eco-last-round |
 | ECO's threshold voltage ECO, final database and GDS | 4.5 to 13 minutes | eco-version2; eco-rounds |
-| ECO's hand-off views | 11 minutes | eco-rounds |
-| Sign-off run of release 1.2 | 53 minutes at four jobs | eco-rounds |
+| ECO's hand-off views | 9 to 11 minutes | eco-last-round; eco-rounds |
+| Sign-off run of release 1.2 | 53 minutes at four jobs; 28 minutes at eight | eco-rounds; eco-last-round |
 
 ## Release 1.1
 
