@@ -85,7 +85,11 @@ One open net
   the forwarded clock ``east_clk``: sign-off traces the GDS from ``_94035_/Y`` on M1 at (121.214,
   57.744) um and does not reach ``output3517/A``, and the net has partial parasitics at every
   corner. The last round changed this net's wires (76 shapes against the base's 55), and the
-  router counted no violation on it. The cause was not found in this session.
+  router counted no violation on it. The net carries the non-default rule ``forward_wide``. In the
+  final database its wire climbs from the pin to a via onto M6 at x = 121.98 um, and sign-off's
+  two minimum areas on M6 stand there and at x = 198.06 um, on the same y of 54.67 um, but no M6
+  wire of the net runs between them near the pin: the long M6 segment of the forwarded clock
+  looks lost. Why, and why the router did not count it, was not found in this session.
 
 The port path, 0.8 ps short
   ``chain_pos`` to ``east_chain_pos`` in ``shift`` at SS: -0.762 ps (eco-rounds -0.498, base
