@@ -191,6 +191,11 @@ endif
 
 clean:
 	rm -rf $(OUT)
+# In the ECO's own folder the final stage reads the shift-mode timing ECO's result (flow/eco.mk).
+# Set ahead of backend.mk, whose final stage names its input when the rule is read.
+ifeq ($(OUT),$(ECO_OUT))
+FINAL_SOURCE = eco_shift
+endif
 include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk

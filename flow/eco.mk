@@ -19,7 +19,8 @@ ECO_CELL_MARGIN ?= 50
 ECO_HELD_ROUNDS ?= 1
 ECO_LAST_THREADS ?= 8
 ECO_THREADS  ?= 4
-ECO_PATCH_VARS = $(ECO_VARS) FILL_CELLS ECO_ROUTE ECO_ROUTE_BUDGET ECO_CELL_MARGIN ECO_HELD_ROUNDS ECO_LAST_THREADS ECO_THREADS MAX_WIRE_LENGTH_UM SLEW_MARGIN_PCT CAP_MARGIN_PCT
+ECO_PATCH_VARS = $(ECO_VARS) FILL_CELLS ECO_ROUTE ECO_ROUTE_BUDGET ECO_CELL_MARGIN ECO_HELD_ROUNDS ECO_THREADS MAX_WIRE_LENGTH_UM SLEW_MARGIN_PCT CAP_MARGIN_PCT
+ECO_LAST_VARS = $(ECO_VARS) FILL_CELLS ECO_ROUTE ECO_LAST_THREADS ECO_THREADS
 
 .PHONY: eco-source eco-synth eco-patch eco-final eco-views eco-picture eco-internal eco-internal-fault
 
@@ -76,21 +77,38 @@ $(ECO_OUT)/generic.v $(ECO_OUT)/generic_base.v &: $(ECO_OUT)/stamps/generic
 	DESIGN_JSON=design.json GENERIC_OUTPUT=$(ECO_OUT)/generic_base.v yosys -q -l $(ECO_OUT)/logs/generic_base.log -c flow/eco_generic.tcl
 	DESIGN_JSON=$(ECO_DESIGN) GENERIC_OUTPUT=$(ECO_OUT)/generic.v yosys -q -l $(ECO_OUT)/logs/generic.log -c flow/eco_generic.tcl
 
-# Cones, sweep, placement and routing of the changed nets, then fill
+# Cones, sweep, placement, and the held rounds of the route of the changed nets. In held mode the
+# result is held.odb with its round state held.txt, which names the last round; in the other modes
+# eco_patch.tcl routes to the end, and held.odb is its result as it stands.
 $(ECO_OUT)/stamps/eco_patch: $(ECO_OUT)/synth.v $(ECO_OUT)/generic.v FORCE
 	$(call stamp,$(OUT)/final.odb $(OUT)/scan_chains.txt $(OUT)/synth.v $(ECO_OUT)/synth.v $(ECO_OUT)/generic.v $(ECO_OUT)/generic_base.v \
-	  flow/eco_patch.tcl flow/eco_round.tcl flow/eco_netlist.tcl flow/eco_common.tcl flow/fill.tcl $(REPAIR_SCRIPTS),$(ECO_PATCH_VARS))
+	  flow/eco_patch.tcl flow/eco_round.tcl flow/eco_netlist.tcl flow/eco_common.tcl $(REPAIR_SCRIPTS),$(ECO_PATCH_VARS))
 
-$(ECO_OUT)/filled.odb: $(ECO_OUT)/stamps/eco_patch
+$(ECO_OUT)/held.odb: $(ECO_OUT)/stamps/eco_patch
 	@mkdir -p $(ECO_OUT)/logs
-	rm -f $(ECO_OUT)/eco_round.txt $(ECO_OUT)/patched.odb
+	rm -f $(ECO_OUT)/eco_round.txt $(ECO_OUT)/eco_round.odb $(ECO_OUT)/patched.odb $(ECO_OUT)/held.txt $(ECO_OUT)/logs/eco_round.out
 	THREADS=$(ECO_THREADS) OUT=$(ECO_OUT) ECO_BASE=$(OUT) ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) ECO_CELL_MARGIN=$(ECO_CELL_MARGIN) openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch.log flow/eco_patch.tcl \
 	  > $(ECO_OUT)/logs/eco_patch.out 2>&1 || { tail -40 $(ECO_OUT)/logs/eco_patch.out; exit 1; }
-	while [ -e $(ECO_OUT)/eco_round.txt ]; do \
+	while [ -e $(ECO_OUT)/eco_round.txt ] && ! grep -qx 'last 1' $(ECO_OUT)/eco_round.txt; do \
 	  THREADS=$(ECO_THREADS) OUT=$(ECO_OUT) ECO_ROUTE_BUDGET=$(ECO_ROUTE_BUDGET) ECO_HELD_ROUNDS=$(ECO_HELD_ROUNDS) \
-	    ECO_LAST_THREADS=$(ECO_LAST_THREADS) openroad -no_init -exit -log $(ECO_OUT)/logs/eco_round.log flow/eco_round.tcl \
+	    openroad -no_init -exit -log $(ECO_OUT)/logs/eco_round.log flow/eco_round.tcl \
 	    >> $(ECO_OUT)/logs/eco_round.out 2>&1 || { tail -40 $(ECO_OUT)/logs/eco_round.out; exit 1; }; \
 	done
+	if [ -e $(ECO_OUT)/eco_round.txt ]; then \
+	  mv $(ECO_OUT)/eco_round.txt $(ECO_OUT)/held.txt && mv $(ECO_OUT)/eco_round.odb $@; \
+	else mv $(ECO_OUT)/patched.odb $@; fi
+
+# The last round of the route (held mode), then fill, as a stage of its own
+$(ECO_OUT)/stamps/eco_last: $(ECO_OUT)/held.odb FORCE
+	$(call stamp,$(ECO_OUT)/held.odb $(wildcard $(ECO_OUT)/held.txt) flow/eco_last.tcl flow/eco_common.tcl flow/fill.tcl $(REPAIR_SCRIPTS),$(ECO_LAST_VARS))
+
+$(ECO_OUT)/filled.odb: $(ECO_OUT)/stamps/eco_last
+	rm -f $(ECO_OUT)/patched.odb
+	if [ -e $(ECO_OUT)/held.txt ]; then \
+	  THREADS=$(ECO_THREADS) OUT=$(ECO_OUT) ECO_LAST_THREADS=$(ECO_LAST_THREADS) openroad -no_init -exit \
+	    -log $(ECO_OUT)/logs/eco_last.log flow/eco_last.tcl > $(ECO_OUT)/logs/eco_last.out 2>&1 \
+	    || { tail -40 $(ECO_OUT)/logs/eco_last.out; exit 1; }; \
+	else cp $(ECO_OUT)/held.odb $(ECO_OUT)/patched.odb; fi
 	test -e $(ECO_OUT)/patched.odb
 	OUT=$(ECO_OUT) FILL_INPUT=$(ECO_OUT)/patched.odb FILL_SWAPS= FILL_OUTPUT=$@ \
 	  openroad -no_init -exit -log $(ECO_OUT)/logs/eco_patch_fill.log flow/fill.tcl \
@@ -116,5 +134,26 @@ eco-views: $(ECO_OUT)/final.gds
 
 runs/layout-eco.png: $(ECO_OUT)/final.gds
 	klayout -zz -r flow/picture.py -rd def_file=$(ECO_OUT)/final.def -rd png_file=$@ -rd width=1200
+
+else
+
+# In the ECO's own folder, the timing ECO in shift mode follows the one in functional mode
+# (flow/eco_shift.tcl), and the final stage reads its result (FINAL_SOURCE, set in the Makefile).
+# Only cells whose every start point is one of SHIFT_SWAP_STARTS may change: both modes'
+# constraints cut hold from those inputs.
+SHIFT_SDC ?= constraints/shift.sdc
+SHIFT_SWAP_STARTS ?= rst_n cfg_rst_n chain_pos
+export SHIFT_SDC SHIFT_SWAP_STARTS
+
+$(OUT)/stamps/eco_shift: $(OUT)/eco.odb FORCE
+	$(call stamp,$(OUT)/eco.odb flow/eco_shift.tcl flow/fill.tcl $(REPAIR_SCRIPTS) $(SHIFT_SDC),$(ECO_VARS) SHIFT_SDC SHIFT_SWAP_STARTS)
+
+$(OUT)/eco_shift.odb: $(OUT)/stamps/eco_shift
+	$(call openroad,eco_shift,flow/eco_shift.tcl)
+	if [ -s $(OUT)/eco_shift_swaps.txt ]; then \
+	  FILL_INPUT=$(OUT)/eco.odb FILL_SWAPS=$(OUT)/eco_shift_swaps.txt FILL_OUTPUT=$@ \
+	    openroad -no_init -exit -log $(OUT)/logs/eco_shift_fill.log flow/fill.tcl > /dev/null \
+	    || { tail -40 $(OUT)/logs/eco_shift_fill.log; exit 1; }; \
+	else cp $(OUT)/eco.odb $@; fi
 
 endif

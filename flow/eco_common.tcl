@@ -172,15 +172,26 @@ proc route_changed {touched drc_report {keep changed}} {
 # that the router only routes around, and its own wire is detached and kept. release_wires puts
 # every held net back as it was. Nets without a wire are held too, so that the router routes
 # nothing but the changed nets. Held nets keep no guides, since the router stops on the guides of a
-# special net (DRT-0218). Returns the held nets, with the count of shapes in the last entry.
+# special net (DRT-0218). Returns the held nets.
 proc hold_wires {touched} {
   set block [ord::get_db_block]
-  set held {}
-  set shapes 0
+  set nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
       continue
     }
+    dict set nets [$net getName] $net
+  }
+  set held [hold_nets $nets]
+  clear_access_points
+  return $held
+}
+
+# The nets given, held as hold_wires holds them, with the count of shapes printed
+proc hold_nets {nets} {
+  set held {}
+  set shapes 0
+  dict for {name net} $nets {
     set wire [$net getWire]
     set swire NULL
     if {$wire ne "NULL"} {
@@ -213,7 +224,6 @@ proc hold_wires {touched} {
     $net setSpecial
     dict set held [$net getName] [list $net $wire $swire $guides]
   }
-  clear_access_points
   puts "eco: [dict size $held] nets held, $shapes shapes"
   return $held
 }
@@ -665,58 +675,6 @@ proc route_held_round {routed more drc_report new_cells} {
   return [list $violations $next]
 }
 
-# The last round: the router on the whole routed design with every net an ordinary one. With the
-# other nets held as special wiring, the router does not see every rule against them: in run
-# eco-rounds the held rounds ended with no violation, and sign-off's routing check then found
-# corner spacings between routed and held wires next to the new cells, as in run eco-version2.
-# Here the router reads every wire as it stands and takes up only what its checks name. Returns
-# the router's violations, the checker's markers at the nets whose wires it changed, and those
-# nets.
-proc wire_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      dict set signatures [$net getName] [list [$wire count] [$wire length]]
-    }
-  }
-  return $signatures
-}
-
-# The access points that the held round stored stay: run on the round's result with them
-# cleared, the router stopped 20 minutes in on a pin without access (DRT-1231) on a net that no
-# round had touched. route_changed takes such a net's wires up and runs the router again.
-proc route_regular_round {drc_report new_cells} {
-  set block [ord::get_db_block]
-  set before [wire_signatures]
-  set stuck [route_changed {} $drc_report all]
-  if {[llength $stuck]} {
-    puts "eco: the router stopped on pins without access and ran again: $stuck"
-  }
-  set violations [detailed_route_num_drvs]
-  set after [wire_signatures]
-  set changed {}
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial]} {
-      continue
-    }
-    set was [expr {[dict exists $before $name] ? [dict get $before $name] : ""}]
-    set now [expr {[dict exists $after $name] ? [dict get $after $name] : ""}]
-    if {$was ne $now} {
-      dict set changed $name $net
-    }
-  }
-  puts "eco: the last round changed the wires of [dict size $changed] nets: [dict keys $changed]"
-  lassign [check_routed $changed [file rootname $drc_report]_check.rpt [new_cell_boxes $new_cells]] checked named
-  puts "eco: router violations $violations, checker markers at changed nets $checked"
-  set open [nets_without_wires {}]
-  if {[dict size $open] > 0} {
-    puts "eco: [dict size $open] nets without wires after the last round: [dict keys $open]"
-  }
-  return [list $violations [expr {$checked + [dict size $open]}] $changed]
-}
-
 # The state between rounds: the round that comes next, the nets routed so far and those to take up
 proc write_round {path round routed more new_cells {last 0}} {
   set file [open $path w]
@@ -769,7 +727,7 @@ proc read_round {path} {
 # it can also end a held round's violations: on run eco-rounds' layout it ended 105 in a trial.
 proc after_round {out round routed violations more budget new_cells held_rounds} {
   if {$violations == 0 || $round >= $held_rounds} {
-    puts "eco: round $round leaves $violations violations, and round [expr {$round + 1}] routes the whole design with every net an ordinary one"
+    puts "eco: round $round leaves $violations violations, and round [expr {$round + 1}] routes the whole design (flow/eco_last.tcl)"
     write_round $out/eco_round.txt [expr {$round + 1}] $routed {} $new_cells 1
     write_db $out/eco_round.odb
     return again
