@@ -523,7 +523,8 @@ The ECO stage (``flow/eco_patch.tcl``) works as follows:
    is ``ECO_HELD_ROUNDS`` (one); with more, an untouched net that the router or the checker names
    next to a changed net, or that is left without a wire, is taken into the next, within a budget
    of 300 nets and six rounds in all.
-   Then a last round runs the router over the whole design with every net an ordinary one, at
+   Then a last round (``flow/eco_last.tcl``, a stage of its own after the held rounds' result
+   ``held.odb``) runs the router over the whole design with every net an ordinary one, at
    ``ECO_LAST_THREADS`` (eight), since with the other nets held it does not see corner spacing
    against them: run eco-version2 left 45 such spacings and run eco-rounds 37, some far from the
    new cells, where the boxed checker does not look. It takes up only the nets that its checks
@@ -531,9 +532,19 @@ The ECO stage (``flow/eco_patch.tcl``) works as follows:
    its net and its neighbours' nets, and the router runs again. That round must end with no router
    violation, no checker marker at the nets whose wires it changed, and no net without a wire. On
    run eco-rounds' layout, in a trial, it ended 105 violations in 60 minutes and changed the wires
-   of 97 nets, clock trunk nets among them.
+   of 97 nets, clock trunk nets among them. The nets with a non-default rule (the forwarded clocks
+   and the tree's trunks, 16 nets) stay held in the last round unless the ECO changed them: in run
+   eco-last-round, with them ordinary, the router rerouted all 16, wrote ``net3513`` back open and
+   put a new net's M6 wire 32 nm along a 160 nm wide one, and reported neither.
 9. The fillers are placed again, and the result goes through the threshold voltage ECO and the
-   final stage of the flow, in the ECO's own build folder.
+   final stage of the flow, in the ECO's own build folder. Between the two, a threshold voltage
+   ECO in ``shift`` mode (``flow/eco_shift.tcl``) makes cells faster on the paths within the
+   setup margin there, RVT to LVT first and SLVT only where that is not enough, touching only
+   cells whose every start point is ``rst_n``, ``cfg_rst_n`` or ``chain_pos``, whose hold both
+   modes cut. The functional ECO times ``func`` alone, and the port-to-port paths carry the same
+   300 ps bound in both modes with twice the output load in ``shift``: in run eco-last-round
+   ``chain_pos`` to ``east_chain_pos`` missed it by 0.8 ps there. That stage is the ECO's own;
+   release 1.1's flow is unchanged.
 
 The route of the changed nets around wires that the router may take up (``ECO_ROUTE=changed``)
 never ended clean on this ECO, and a full route from the guides (``ECO_ROUTE=full``) moves every
