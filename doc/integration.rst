@@ -260,9 +260,9 @@ direction, edge, layer and track, and the constraints are the same files.
 The chip team takes again:
 
 * the GDS, since cells are added in free sites and some removed, and nets routed again: in run
-  eco-last-round 109 cells added (23 repeaters and 3 buffers on port-to-port nets among them), 12
-  removed, and the wires of the changed nets and of 111 more that the last round of the route
-  took up, the forwarded clocks' and clock trunk nets' among them;
+  eco-held-rules 109 cells added (23 repeaters and 3 buffers on port-to-port nets among them), 12
+  removed, 36 resized, and 295 nets with other wires than release 1.1's, three leaf nets of the
+  ``clk`` tree among them; the forwarded clocks' nets and the tree's trunks keep their wires;
 * the Liberty views at SS, TT and FF with their early files, which are written anew from the
   ECO's layout (``build/smvd_eco/views``), although no port's arc is meant to change;
 * the netlist and the SPEF;
@@ -272,12 +272,12 @@ The chip team takes again:
 
 The host rule of Slot reuse is unchanged. The bit only shows where it is broken.
 
-Release 1.2 is not signed off. The views of runs eco-version2, eco-rounds and eco-last-round were
-built, and all three failed sign-off; the last on one open net (``net3513``, which feeds the output
-buffer of the forwarded clock ``east_clk``, so that its views' forward arc rests on partial
-parasitics) and on the port path from ``chain_pos`` to ``east_chain_pos``, 0.8 ps short in
-``shift``. The chip team keeps the views of
-release 1.1 until release 1.2 is signed off.
+Release 1.2 is signed off in run eco-held-rules (SIGNOFF PASS, README, Release 1.2). The views
+of the earlier runs eco-version2, eco-rounds and eco-last-round failed sign-off and are not to be
+used. On eco-held-rules' views, the forward delay of ``clk`` to ``east_clk`` is release 1.1's
+(107.3 ps at SS, 76.5 ps at FF), the pair check passes at SS and FF, and hold at FF inside the
+block is +0.7 ps (release 1.1: +0.9 ps); a top that took release 1.1's hold margins from its
+views should time the pair again with release 1.2's.
 
 Not checked
 -----------

@@ -274,3 +274,14 @@ figures are the ``signoff`` command's, worst over its corners.
      - 66,258
      - SIGNOFF FAIL: slack; routing, lvs, parasitics and goals (nets rerouted 325 against 300) open; drc and electrical only on stale pending rows
      - ``eco-last-round.rst``
+   * - eco-held-rules
+     - ECO: version 2 (``eco/``), flow 55486f5, on eco-reuse's base; ``make signoff`` in a clean clone
+     - 109 cells added, 12 removed, none moved; 217 nets in one held round, then the last round with the 16 rule nets held (79 nets changed); fill, threshold voltage ECO, the ``shift`` one (one cell RVT to LVT), GDS, views, sign-off, own checks
+     - +6.8 (sign-off, ``func``); ``shift`` +14.3
+     - 0.0 (sign-off)
+     - +0.7 at FF (sign-off)
+     - none (incremental global route)
+     - 0 (router); sign-off routing, drc and lvs pass
+     - 66,258
+     - 9,627 (sign-off); SIGNOFF PASS, 29 passed (``make signoff`` at bb18c83), every own check passes
+     - ``eco-held-rules.rst``

@@ -23,11 +23,11 @@ smvd_eco,core_area_um2,26396.8
 smvd_eco,die_area_um2,26958.4
 smvd_eco,excepted_endpoints,2256
 smvd_eco,exceptions,22
-smvd_eco,hold_slack_ns,0.001006
+smvd_eco,hold_slack_ns,0.00073
 smvd_eco,max_delays_ns,11.3
 smvd_eco,period_ns,1
-smvd_eco,power_mw,71.9293
-smvd_eco,setup_slack_ns,-0.000762
+smvd_eco,power_mw,71.9394
+smvd_eco,setup_slack_ns,0.006764
 smvd_eco,synth_cells,55796
 smvd_eco,timed_endpoints,44557
-smvd_eco,wire_length_um,457898
+smvd_eco,wire_length_um,457972

@@ -9,57 +9,60 @@ review), and the runs that decided something are in `runs/`.
 
 <img src="runs/layout.png" width="640" alt="routed smvd: SRAMs orange, flip-flops dark blue, other cells and fillers light blue, pins red">
 
-**Status.** `make signoff` builds two designs:
+**Status.** `make signoff` builds two designs, and both are signed off:
 
 | Design | Layout | Sign-off | Own checks |
 |---|---|---|---|
-| version 1, release 1.1 (`signoff/smvd.toml`) | release 1.1 rebuilt by `make signoff` from an empty build folder, the base of runs eco-reuse and eco-rounds; every figure that sign-off records equals run seventh-pass's | SIGNOFF PASS, 28 passed with the lock compared (again in eco-rounds) | pass; all 14 seen-to-fail inputs fail (again in eco-rounds) |
-| version 2, release 1.2 (`signoff/smvd_eco.toml`) | run eco-last-round: the ECO stage of 1f6a67e on that base | **SIGNOFF FAIL**: one open net (`net3513`) and the port path from `chain_pos` to `east_chain_pos` 0.8 ps short in `shift` at SS; frozen, equiv, rtl, drc, electrical, ir and power pass, cells added 109, removed 12, moved 0 within their goals, nets rerouted 325 against the goal of 300; open items in `signoff/pending` | pass, run by hand beside sign-off; the forwarded clock's figures rest on the open net's partial parasitics |
+| version 1, release 1.1 (`signoff/smvd.toml`) | release 1.1 rebuilt by `make signoff` from an empty build folder, the base of runs eco-reuse to eco-held-rules; every figure that sign-off records equals run seventh-pass's | SIGNOFF PASS, 28 passed with the lock compared (again in eco-held-rules) | pass; every seen-to-fail input fails (again in eco-held-rules) |
+| version 2, release 1.2 (`signoff/smvd_eco.toml`) | run eco-held-rules: the ECO stage of 55486f5 on that base, built by `make signoff` | SIGNOFF PASS, 29 passed with the lock compared, in `make signoff` from a clean checkout of bb18c83 | pass (77 checks) |
 
-Release 1.2 is not signed off. Its last ECO run, eco-last-round (`runs/eco-last-round.rst`), ends
-what sign-off of run eco-rounds (`runs/eco-rounds.rst`) found in the route: the shorts at the new
-flip-flops, seven of its eight open nets and the corner spacings against held wires. Two items
-remain. `net3513`, the last net of the forwarded clock `east_clk` ahead of its output buffer, is open
-in the GDS after the last round of the route, which counted no violation on it; and the port path
-from `chain_pos` to `east_chain_pos` is 0.8 ps short in `shift` at SS (the base has 3.9 ps), which
-the threshold voltage ECO, timing only `func`, does not see. Every own check passes on the ECO's
-layout and views, but the forward delay and the pair check's forwarded clock rest on that open
-net's partial parasitics. The RTL of version 1 is
-frozen at 4e8bc98 and the die at 232.2 by 116.1 um. Version 2 adds the sticky `STATUS.conflict`
-bit and reads version 2 in `ID` (interface, Slot reuse and Versions). Its change lives as patches
-in `eco/`, which make applies to a copy, so `rtl/`, `tb/` and the flow of release 1.1 stay as they
-were and make still rebuilds release 1.1.
+Release 1.2 is the released design. Run eco-held-rules (`runs/eco-held-rules.rst`) ended the two
+items that run eco-last-round left: the forwarded clock's net `net3513`, open after the last round
+of the route, and the port path from `chain_pos` to `east_chain_pos`, 0.8 ps short in `shift` at
+SS. The last round now keeps the nets with a non-default rule out of the router's reach, and a
+threshold voltage ECO in `shift` mode follows the functional one. One mutant of the control draw,
+the lost reset of the sequencer's `org_take`, is caught by no bench run on either design. In
+release 1.2's last sign-off run the sign-off command set it aside, as a change to reads that no
+output uses; in release 1.2's first run and in release 1.1's run of the same `make signoff` it
+stayed a survivor (19 of 20 caught, against the bar of 14), as that analysis may not finish. No
+better test for it was written, and it is listed as a weakness of the bench
+(`runs/eco-held-rules.rst`, Not checked). The RTL of version 1 is frozen at 4e8bc98 and the die
+at 232.2 by 116.1 um. Version 2
+adds the sticky `STATUS.conflict` bit and reads version 2 in `ID` (interface, Slot reuse and
+Versions). Its change lives as patches in `eco/`, which make applies to a copy, so `rtl/`, `tb/`
+and the flow of release 1.1 stay as they were and make still rebuilds release 1.1.
 
 ## Targets and results
 
-The signed-off design is release 1.1. Every figure is from the base of run eco-version2 (release
-1.1 rebuilt by `make signoff` in a clean checkout of a37b813: RTL 4e8bc98, flow a5de6b6), from the
-sign-off command or from the own checks on its extracted layout, unless the row says otherwise.
-Run seventh-pass's figures for the same release are in `runs/seventh-pass.rst`; the rebuild of run
-eco-reuse (`runs/eco-reuse.rst`) gives seventh-pass's sign-off figures exactly (setup +3.9 ps in
-`shift`, hold +0.9 ps at FF, 9,616 um2, 71.93 mW).
+The released design is release 1.2. Every figure is from run eco-held-rules (the ECO stage of
+55486f5 on release 1.1 rebuilt from RTL 4e8bc98 and flow a5de6b6, built and signed off by `make
+signoff` at eight threads), from the sign-off command or from the own checks on its extracted
+layout and views, unless the row says otherwise. Release 1.1's figures are in
+`runs/seventh-pass.rst` and `runs/eco-reuse.rst`, and the two side by side in
+`runs/eco-held-rules.rst`.
 
 | Target | Required | Measured |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz, setup slack >= 0 at sign-off | +6.8 ps in `func`, +10.9 ps in `shift`; TT and FF +99.4 ps or more |
-| Hold at SS, TT and FF | >= 0 | +15.4 ps, +11.7 ps, +3.3 ps |
-| Port register skew | at most 50 ps | 20.7 ps at SS |
-| Clock insertion and skew | at most 350 ps and 80 ps | `clk` 295.7 ps and 51.3 ps at SS, 200.7 ps and 43.4 ps at FF; `cfg_clk` 211.4 ps and 29.5 ps at SS |
-| Forward delay `clk` to `east_clk` | within the constraints' 120 ps at SS and 85 ps at FF | 106.6 ps and 75.6 ps (`cfg_clk` 105.7 ps and 74.9 ps) |
-| Cells | about 50,000 (limit 100,000) | 55,906 at synthesis, 66,010 routed without taps and fillers (L = 4) |
-| Cell area | | 9,602 um2 of a 26,397 um2 core (sign-off) |
-| Outline | rectangle 2:1, 56% starting utilization, frozen die of 26,950 to 26,970 um2 | 232.2 x 116.1 um (26,958 um2), 56.0% starting, 64.0% routed |
-| Routing | no overflow, no DRC | no overflow; 0 router violations; sign-off drc and lvs pass |
+| Core clock at SS, 0.63 V, 100 C with OCV | 1.0 GHz, setup slack >= 0 at sign-off | +6.8 ps in `func`, +14.3 ps in `shift`; TT and FF +98.2 ps or more |
+| Hold at SS, TT and FF | >= 0 | +10.6 ps, +9.0 ps, +0.7 ps |
+| Port register skew | at most 50 ps | 18.5 ps at SS |
+| Clock insertion and skew | at most 350 ps and 80 ps | `clk` 292.3 ps and 45.5 ps at SS, 193.5 ps and 34.8 ps at FF; `cfg_clk` 203.7 ps and 29.1 ps at SS |
+| Forward delay `clk` to `east_clk` | within the constraints' 120 ps at SS and 85 ps at FF | 107.3 ps and 76.5 ps (`cfg_clk` 109.2 ps and 78.3 ps) |
+| Cells | about 50,000 (limit 100,000) | 55,796 at synthesis of the patched RTL, 66,258 placed without taps and fillers (L = 4) |
+| Cell area | | 9,627 um2 of a 26,397 um2 core (sign-off) |
+| Outline | rectangle 2:1, 56% starting utilization, frozen die of 26,950 to 26,970 um2 | 232.2 x 116.1 um (26,958 um2), 56.0% starting, 64.1% routed |
+| Routing | no overflow, no DRC | 0 router violations; sign-off routing, drc and lvs pass |
+| ECO (version 2 on release 1.1) | goals of the plan: cells added at most 125, removed at most 51, moved 0, nets rerouted at most 300 | 109, 12, 0 and 295 (36 resized); frozen ports, pins, pin order, outline, placement and clock tree pass |
 | SLVT share | at most 25% | 4.95% |
-| Static IR drop | within 3% per rail (2% designed, 0.25% of it for the rails) | 0.79% VDD (sign-off, workload power); by layer group 0.768% and 0.759% in all, rails 0.089% and 0.121% |
-| Power | reported | 71.93 mW at TT on the workload, 42.2 mW of it in the SRAM views (estimate) |
+| Static IR drop | within 3% per rail (2% designed, 0.25% of it for the rails) | 0.79% VDD (sign-off, workload power); by layer group 0.768% and 0.752% in all, rails 0.089% and 0.118% |
+| Power | reported | 71.94 mW at TT on the workload, 42.2 mW of it in the SRAM views (estimate) |
 | Throughput | one candidate every 128/L cycles | 32 cycles at L = 4 (`FIGURE candidate_cycles`, bench run workload) |
 | Latency | (128/L)(S N + 1) + 16 cycles | asserted on every job of every bench run |
-| Bit-exact results | against the C model | all ten bench runs pass on the RTL, the synthesized and the final netlist |
-| Coverage and mutants | 90% of lines and branches | 100% of lines, 99.35% of branches; mutants 30 of 30 and 20 of 20 killed on this run's draw (version 2: the same, with twelve runs) |
+| Bit-exact results | against the C model | all twelve bench runs pass on the patched RTL, the synthesized and the final netlist |
+| Coverage and mutants | 90% of lines and branches | 100% of lines, 99.35% of branches; mutants 30 of 30 and 20 of 20 caught on this run's draw, with one set aside in each draw (19 of 20 and a survivor in the other runs of this `make signoff`, above) |
 | Pins | east pins on their west twins' tracks and layers | every port on its edge, every east pin on its west twin's track (own check) |
 | Scan | eight `clk` chains within one flip-flop, one `cfg_clk` chain | shift simulation passes through all nine |
-| Abutted pair | setup and hold >= 0 between two copies | met on the hand-off views at SS and FF on every group that crosses the abutment; worst setup +162.0 ps at SS, worst hold +67.9 ps at FF (forward data); forwarded clocks 95.1 ps and 71.5 ps on the views' arcs |
+| Abutted pair | setup and hold >= 0 between two copies | met on the hand-off views at SS and FF on every group that crosses the abutment; worst setup +192.2 ps at SS, worst hold +64.4 ps at FF (forward data); forwarded clocks 95.9 ps and 72.5 ps on the views' arcs |
 | Timing views | each arc within 5 ps of flat timing, every port with an arc | 0.00 ps in every arc class at SS, TT and FF, no port without an arc (at the constraints' loads, with no input slew) |
 
 The SRAMs have typical views only, so every timing, power and drop figure that rests on them is an
@@ -68,20 +71,22 @@ estimate. Earlier runs and what each decided are in `runs/index.rst`.
 ## Release 1.2
 
 Release 1.2 is version 2 of the macro, made as a functional ECO on the final routed database of
-release 1.1 (plan, Functional ECO). It is not signed off, and no commit builds it to a signed-off
-layout yet. Its base is release 1.1 (flow a5de6b6, RTL 4e8bc98). What changes, in the stage of
-1f6a67e: the patched RTL is synthesized with the flow's settings; the cones of the six changed
+release 1.1 (plan, Functional ECO). It is the commit that records run eco-held-rules, the ECO
+stage of 55486f5, signed off with SIGNOFF PASS. Its base is release 1.1 (flow a5de6b6, RTL 4e8bc98).
+What changes: the patched RTL is synthesized with the flow's settings; the cones of the six changed
 registers are copied into the database, less the 42 nets that the base already computes; each new
 gate reads the nearest copy of its signal, and a net on a port-to-port path through a buffer of
 its own (three such buffers); 12 cells that fed only the old cones are swept; the new cells go
-into free sites with every other cell locked; `repair_design` puts 23 repeaters on the changed
-nets alone. The changed nets, the nets that the incremental global route left without wires and
-the held nets whose wires lie on a new cell (217 in all) are routed in one round with every other
-net's wires held as special wiring; a last round then runs the router over the whole design with
-every net an ordinary one, which takes up only what its checks name. The threshold voltage ECO
-and the final stage follow. The routed and signed-off attempts so far are runs eco-version2 (flow
-d063c94), eco-rounds (flow 699ca8f) and eco-last-round (flow 1f6a67e), and all three failed
-sign-off.
+into free sites with every other cell locked (the base has no spare cells); `repair_design` puts
+23 repeaters on the changed nets alone. The changed nets, the nets that the incremental global
+route left without wires and the held nets whose wires lie on a new cell (217 in all) are routed
+in one round with every other net's wires held as special wiring; a last round, a stage of its
+own, then runs the router over the whole design with every net an ordinary one but the 16 nets
+with a non-default rule (the forwarded clocks and the tree's trunks), which stay held, and takes
+up only what its checks name. The threshold voltage ECO of the flow follows, then one of the
+ECO's own in `shift` mode on the paths from `rst_n`, `cfg_rst_n` and `chain_pos`, and the final
+stage. The earlier routed attempts, runs eco-version2 (flow d063c94), eco-rounds (flow 699ca8f)
+and eco-last-round (flow 1f6a67e), failed sign-off; their records say why.
 
 Every view of both releases is rebuilt from a clean checkout with
 
@@ -106,11 +111,12 @@ Run times on this machine (15 cores, 47 GB, eight threads for the flow) have bee
 | Own checks and seen-to-fail inputs | 48 minutes at two threads, one at a time; 25 to 52 minutes at three jobs of two threads | seventh-pass; eco-version2's base; eco-reuse's base, eco-rounds' base |
 | ECO stage (netlists, cones, sweep, placement, repair, two route rounds, fill) at four threads | 46.5 minutes at 15.5 GB | eco-version2 |
 | ECO stage up to the first round (netlists, cones, sweep, placement, repair) at four threads | 21 to 26 minutes | eco-reuse; eco-last-round |
-| One round of the ECO's route with held wires, at four threads | 27 to 61 minutes for 188 to 217 nets (pin access 8, route 15, checker 5 in the shortest) | eco-rounds; eco-reuse (with the base's sign-off beside it) |
-| Last round of the ECO's route, the whole design with every net an ordinary one, at eight threads | 60 to 71 minutes at up to 27.6 GB, each with one stop on a pin without access | eco-rounds (trial); eco-last-round |
-| ECO's threshold voltage ECO, final database and GDS | 4.5 to 13 minutes | eco-version2; eco-rounds |
-| ECO's hand-off views | 9 to 11 minutes | eco-last-round; eco-rounds |
-| Sign-off run of release 1.2 | 53 minutes at four jobs; 28 minutes at eight | eco-rounds; eco-last-round |
+| One round of the ECO's route with held wires, at four threads | 27 to 61 minutes for 188 to 217 nets (pin access 8, route 15, checker 5 in the shortest); 56 minutes at 13.6 GB for 217 nets | eco-rounds; eco-reuse (with the base's sign-off beside it); eco-held-rules |
+| Last round of the ECO's route, the whole design with every net an ordinary one (the rule nets held since 55486f5), at eight threads | 53 to 71 minutes at up to 27.6 GB, each with one stop on a pin without access | eco-held-rules; eco-last-round |
+| ECO's threshold voltage ECO, final database and GDS | 4.5 to 13 minutes; 18 minutes with the `shift` one (7, 6 and 5) | eco-version2; eco-rounds; eco-held-rules |
+| ECO's hand-off views | 9 to 15 minutes | eco-last-round; eco-held-rules (beside the base's own checks) |
+| Sign-off run of release 1.2 | 53 minutes at four jobs; 28 to 32 minutes at eight | eco-rounds; eco-last-round, eco-held-rules |
+| `make signoff` from a clean checkout with release 1.1 built, at eight threads | 3 hours 45 minutes, ECO stages to both designs' own checks | eco-held-rules |
 
 ## Release 1.1
 
@@ -158,9 +164,9 @@ checks never change it. The two sign-off runs record into `runs/signoff.csv` in 
 | `make eco_route` | timing ECO with new cells and a detailed route of the changed nets; not in the chain, since its detailed route passed 18 GB at four threads on the third routed database and was stopped (runs/eco-trial.rst). Its routing procedures are shared with the functional ECO; it has not run since |
 | `make views` | the hand-off set under `build/smvd/views/`: GDS, abstract LEF, Liberty at SS, TT and FF (each with an early file for min paths), netlist, SPEF and the SDC of both modes |
 | `make eco-source eco-synth` | the patched copy of the sources under `build/smvd_eco/src`, and its synthesis |
-| `make eco-patch` | the functional ECO on release 1.1's final database: cones less the nets that the base computes, nearest copies, sweep, placement, repeaters, route of the changed nets with every other net's wires held (`ECO_ROUTE=held`, four threads) in rounds of their own, each checked by the router's checker around the new cells, fill |
+| `make eco-patch` | the functional ECO on release 1.1's final database: cones less the nets that the base computes, nearest copies, sweep, placement, repeaters, route of the changed nets with every other net's wires held (`ECO_ROUTE=held`, four threads) in rounds of their own, each checked by the router's checker around the new cells (result `held.odb`), then the last round over the whole design at eight threads with the rule nets held (`flow/eco_last.tcl`), fill |
 | `make eco-checker-fault` | a short drawn on a copy of release 1.1's final database, which that check must count (part of `make checks-faults`) |
-| `make eco-final eco-views` | release 1.2's timing ECO, final database and GDS, and its hand-off set under `build/smvd_eco/views/` |
+| `make eco-final eco-views` | release 1.2's timing ECO, its timing ECO in `shift` mode (`flow/eco_shift.tcl`), final database and GDS, and its hand-off set under `build/smvd_eco/views/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make checks` | the own checks of targets that `signoff` does not measure (`checks/`), among them the boundary arcs of the views against flat timing and two abutted copies on the views |
 | `make checks-faults` | each own check on a bad input, which it must fail |
