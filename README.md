@@ -71,8 +71,10 @@ estimate. Earlier runs and what each decided are in `runs/index.rst`.
 ## Release 1.2
 
 Release 1.2 is version 2 of the macro, made as a functional ECO on the final routed database of
-release 1.1 (plan, Functional ECO). It is the commit that records run eco-held-rules, the ECO
-stage of 55486f5, signed off with SIGNOFF PASS. Its base is release 1.1 (flow a5de6b6, RTL 4e8bc98).
+release 1.1 (plan, Functional ECO). It is commit 4e0b4e0, which records run eco-held-rules: the
+ECO stage of 55486f5, signed off with SIGNOFF PASS by `make signoff` from a clean checkout of
+bb18c83 (the same flow and sources). The release bar, `signoff run signoff/smvd_eco.toml
+--release`, has not been run on it. Its base is release 1.1 (flow a5de6b6, RTL 4e8bc98).
 What changes: the patched RTL is synthesized with the flow's settings; the cones of the six changed
 registers are copied into the database, less the 42 nets that the base already computes; each new
 gate reads the nearest copy of its signal, and a net on a port-to-port path through a buffer of
