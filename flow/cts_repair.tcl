@@ -12,7 +12,7 @@ estimate_parasitics -placement
 read_constraints_again {estimate_parasitics -placement}
 
 # SLVT is free from here on, within its share of the cells, and so are the kit's delay cells for
-# hold: the east outputs hold until the abutted copy's clock, over 150 ps at FF, which plain
+# hold: the east outputs hold until the forward delay plus 30 ps, 115 ps at FF, which plain
 # buffers would need about ten cells a bit for
 unset_dont_use $::env(SLVT_CELLS)
 unset_dont_use $::env(HOLD_CELLS)
@@ -24,7 +24,7 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) -slew_margin $::env(SL
   -cap_margin $::env(CAP_MARGIN_PCT)
 
 # Hold delay of the east outputs
-# Each east output must hold until 155 ps after the mean clock at FF and arrive by 420 ps at SS,
+# Each east output must hold until 115 ps after the mean clock at FF and arrive by 420 ps at SS,
 # so its path may be at most 2.3 times slower at SS than at FF. Hold repair put its delay cells
 # anywhere on those paths, one after the port buffer, and missed both. A chain of delay cells
 # therefore goes in front of each port buffer, beside it, where it drives no long wire, as long as
