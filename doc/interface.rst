@@ -328,12 +328,12 @@ Timing of a job
 
 Candidates (one sub-block at one offset, on both lists) issue every T cycles, offset-major: the S
 sub-blocks of offset 0, then of offset 1, and so on. A stream of jobs with their windows loaded runs
-at exactly one candidate per T cycles, with no idle slot between jobs.
+at exactly one candidate per T cycles, with no idle slot between jobs, when each descriptor's first
+beat comes as soon as its credit allows.
 
-With the engine idle, the job's window and original beats written to their banks and ``res_ready``
-high, ``res_valid``
-rises at most ``T (S N + 1) + 16`` cycles after the edge at which the descriptor's last beat is
-accepted. A job that waits behind another counts from the edge at which its first candidate may
+With the engine idle, every beat that loads the job's slots accepted no later than its last
+descriptor beat, and ``res_ready`` high, ``res_valid`` rises at most ``T (S N + 1) + 16`` cycles
+after the edge at which the descriptor's last beat is accepted. A job that waits behind another counts from the edge at which its first candidate may
 issue, one slot after the previous job's last candidate. A malformed job's error result rises at most
 16 cycles after its last beat, or after the result of the job ahead of it is queued, whichever is
 later.
@@ -388,7 +388,8 @@ Credits
 ~~~~~~~
 
 The host keeps at most two jobs outstanding per copy, from the first beat of a descriptor to the
-transfer of its result. The descriptor store holds two jobs, the running one included, so a
+transfer of its result. A job stops counting at the edge at which its result transfers, so a first
+beat may be sent at that edge. The descriptor store holds two jobs, the running one included, so a
 credited descriptor always finds room, and ``dsc_ready`` does not fall when this copy's own jobs
 are queued. A descriptor whose first beat is kept while the store already holds two jobs is
 dropped whole, sets ``STATUS.overflow`` and returns no result.
@@ -414,10 +415,11 @@ next access in the cycle after completion. A local access completes at the secon
 acknowledge cycle of a write. A write takes effect at the edge that completes it.
 
 ``cfg_addr[7]`` names the copy. A copy answers an address whose bit 7 equals its ``chain_pos``.
-When ``chain_pos`` is 0 and bit 7 is 1, the request is passed to the east port unchanged, and the
-neighbour's acknowledge and read data are returned on the west port one cycle after they arrive.
+When ``chain_pos`` is 0 and bit 7 is 1, the request is passed to the east port unchanged at the first edge
+at which it is seen, and the neighbour's acknowledge and read data are returned on the west port one
+cycle after they arrive, so the access completes at the fourth edge.
 No other request is forwarded. A copy with ``chain_pos`` 1 that receives an address with bit 7 low
-acknowledges it with read data 0 and ignores a write. The last copy of a chain has
+acknowledges it as a local access, with read data 0, and ignores a write. The last copy of a chain has
 ``east_cfg_ack`` and ``east_cfg_rdata`` tied low and its east readies tied high.
 
 Registers
@@ -441,7 +443,9 @@ Registers
      - ``STATUS``
      - RO
      - [0] ``chain_pos``, [1] ``busy`` (the store holds a job, from its first kept beat, or a result is pending), [2] ``overflow``
-       (sticky), [3] ``malformed`` (sticky), [4] ``conflict`` (sticky, version 2, see Slot reuse), others 0
+       (sticky, set at the edge that keeps the first beat of a descriptor dropped on overflow),
+       [3] ``malformed`` (sticky, set at the edge that keeps the last beat of a malformed descriptor
+       that is not dropped), [4] ``conflict`` (sticky, version 2, see Slot reuse), others 0
    * - 0x02
      - ``JOBS``
      - RO
@@ -461,14 +465,16 @@ Registers
      - read 0, writes ignored
 
 ``STATUS`` bits 4:1 and ``JOBS`` are sampled from the core by a four-phase handshake that repeats
-continuously, so a read returns a value at most 16 ``cfg_clk`` cycles old. That bound holds
+continuously, so a read returns a value at most 16 ``cfg_clk`` cycles old at the edge that completes it, also
+for a read of the second copy through the first. That bound holds
 outside the two resets, whose reads are given under Resets. ``ID``, ``STATUS[0]`` and
 ``SCRATCH`` are exact. No register steers the datapath.
 
 The clear is done in the core at one ``clk`` edge after the edge that completes the ``CONTROL``
 write and before the edge that completes the first read that returns ``CONTROL`` bit 0 as 0. A
 sticky bit set before the write completes is cleared, and one set after that read completes
-stays set. For one set in between, either outcome is allowed. The status samples and the clear
+stays set. For one set in between, either outcome is allowed. A result transferred in between may or may not
+be counted in ``JOBS``. The status samples and the clear
 travel by separate handshakes, so a ``STATUS`` or ``JOBS`` read can still return a sample from
 before the clear for up to 16 ``cfg_clk`` cycles after ``CONTROL`` bit 0 first reads 0. Every
 read that completes later returns a sample taken after the clear.
@@ -515,8 +521,8 @@ Core reset alone (``rst_n``)
 
 Register-port reset alone (``cfg_rst_n``)
   Returns ``SCRATCH`` to 0, abandons an access in progress (no acknowledge is given for it), drops
-  ``east_cfg_req`` and clears the sampled status, which is sampled again within 16 ``cfg_clk``
-  cycles of release. Until that sample arrives, ``STATUS`` bits 4:1 and ``JOBS`` read 0, so a 0 in
+  ``east_cfg_req``, clears ``CONTROL`` bit 0 and clears the sampled status, which is sampled again
+  within 16 ``cfg_clk`` cycles of the pin's release. Until that sample arrives, ``STATUS`` bits 4:1 and ``JOBS`` read 0, so a 0 in
   a sticky bit then does not show that the bit is clear. The core is not affected. A clear requested before the reset is done at most
   once. A request held high across the release is taken at the first edge after the logic leaves
   reset, and completes at the next edge as any local access.

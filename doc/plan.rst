@@ -584,12 +584,6 @@ the frozen check. They were set from the synthesized cone before the ECO run.
        nets, the inputs of the swept cells, and the clock, scan enable and scan nets of the new
        flip-flops; the router may also move a few neighbouring wires
 
-The goal on cells added left out repeaters. The cone comes from the netlist before repair, and 22
-of its nets run across the die (the neighbour's read data from the east pins to ``cfg_rdata`` at
-the west edge, and the slot state from the sequencer to the register port). Those took 46
-repeaters, so the ECO adds 171 cells against the goal of 125. The goal stays as it was set, and
-the miss is an open item of the ECO configuration.
-
 Names of combinational nets do not survive synthesis, so the first ECO run copied logic that the
 base already has, such as the address decode of the register read and the reset's test bypass, and
 read ``test_mode`` at its port. The structural match of step 3 finds 42 nets of the cone in the
