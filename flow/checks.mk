@@ -17,12 +17,13 @@ CHECK_TCL = openroad -no_init -exit
 
 .PHONY: checks check-scan-shift check-clock-tree check-clock-tree-ss check-clock-tree-ff check-slvt-share \
   check-outline check-pin-edges check-forward-delay check-forward-delay-ss check-forward-delay-ff \
-  check-ir-layers check-xreset check-pair-timing check-pair-timing-ss check-pair-timing-ff checks-faults \
+  check-ir-layers check-xreset check-pair-timing check-pair-timing-ss check-pair-timing-ff check-pair-flat \
+  check-pair-flat-ss check-pair-flat-ff fault-pair-flat checks-faults \
   fault-scan-shift fault-clock-tree fault-slvt-share fault-outline fault-utilization fault-pin-edges \
   fault-forward-delay fault-ir-layers fault-pair-timing
 
 checks: check-scan-shift check-clock-tree check-slvt-share check-outline check-pin-edges check-forward-delay \
-  check-ir-layers check-xreset check-pair-timing
+  check-ir-layers check-xreset check-pair-timing check-pair-flat
 
 # A check passes only with an exit status of 0, at least one CHECK line and no CHECK line that fails
 define run_check
@@ -78,6 +79,16 @@ check-pair-timing: check-pair-timing-ss check-pair-timing-ff
 check-pair-timing-ss check-pair-timing-ff: check-pair-timing-%: $(PAIR_VIEWS)/smvd_%.lib $(PAIR_VIEWS)/smvd.lef
 	$(call run_check,pair_timing_$*,$(PAIR_ENV) PAIR_VIEWS=$(PAIR_VIEWS) CHECK_CORNER=$* $(PAIR_STA) checks/pair_timing.tcl)
 
+# The same pair flat: two copies of the hand-off netlist with its SPEF, on the kit's cells
+PAIR_FLAT_ENV = $(PAIR_ENV) PAIR_MODEL=netlist PAIR_VIEWS=$(PAIR_VIEWS)
+pair_libs     = $(call corner_libs,$(1)) $(MACRO_LIBS)
+
+check-pair-flat: check-pair-flat-ss check-pair-flat-ff
+
+check-pair-flat-ss check-pair-flat-ff: check-pair-flat-%: $(PAIR_VIEWS)/smvd_%.lib $(PAIR_VIEWS)/smvd.v $(PAIR_VIEWS)/smvd.spef
+	$(call run_check,pair_flat_$*,$(PAIR_FLAT_ENV) PAIR_LIBS="$(call pair_libs,$(call upper_corner,$*))" CHECK_CORNER=$* \
+	  $(PAIR_STA) checks/pair_timing.tcl)
+
 # Four-state check after reset, by the bench's own script; only its four-state run is judged here
 ICARUS_SCRIPT ?= tb/run_icarus.sh
 XCHECK_LOG    ?= build/tb/icarus/smvd_xcheck_tb.log
@@ -111,7 +122,7 @@ endef
 figure_less_one = $$(awk '$$1 == "CHECK" && $$2 == "$(2)" && $$3 ~ /^[0-9.]+$$/ {print $$3 - $(3)}' $(1))
 
 checks-faults: fault-scan-shift fault-clock-tree fault-slvt-share fault-outline fault-utilization fault-pin-edges \
-  fault-forward-delay fault-ir-layers fault-pair-timing
+  fault-forward-delay fault-ir-layers fault-pair-timing fault-pair-flat
 
 fault-scan-shift:
 	@mkdir -p $(FAULTS)
@@ -174,6 +185,11 @@ fault-ir-layers:
 	$(call expect_fail,ir_layers_total,$(CHECK_ENV) CHECK_OUT=$(FAULTS)/ir_total TT_LIBS="$(TT_LIBS)" \
 	  SIGNOFF_POWER=$(FAULTS)/fivefold_power.tsv SIGNOFF_CONFIG=$(SIGNOFF) \
 	  $(CHECK_TCL) checks/ir_layers.tcl,^CHECK ir_total_VDD [0-9.]+ 2\.000 FAIL$$)
+
+# With 300 ps of hold uncertainty every copy's worst hold is negative
+fault-pair-flat: $(PAIR_VIEWS)/smvd_ss.lib $(PAIR_VIEWS)/smvd.v $(PAIR_VIEWS)/smvd.spef
+	$(call expect_fail,pair_flat,$(PAIR_FLAT_ENV) PAIR_WORK=$(FAULTS) PAIR_LIBS="$(call pair_libs,SS)" CHECK_CORNER=ss \
+	  PAIR_EXTRA_SDC=checks/faults/hold_uncertainty.sdc $(PAIR_STA) checks/pair_timing.tcl,^CHECK pair_flat_hold_copy_B_ss -[0-9.]+ 0 FAIL$$)
 
 fault-pair-timing: $(PAIR_VIEWS)/smvd_ss.lib $(PAIR_VIEWS)/smvd.lef
 	@mkdir -p $(FAULTS)/pair_views $(FAULTS)/pair_no_views
