@@ -235,6 +235,24 @@ and +63.7 ps at FF, all on the forward data. The forwarded clocks reach the seco
 abutted pin's load and with no input slew, against 107.3 ps and 76.4 ps in the flat forward delay
 check.
 
+The flat pair check (the same script with ``PAIR_MODEL=netlist``, ``make check-pair-flat``) times
+the same two copies flat in OpenSTA at SS and FF, one corner a session: two instances of the
+hand-off netlist, each with the hand-off SPEF, on the kit's cells of the corner and the SRAM
+views, with the block's derates, its bounds between ``clk`` and ``cfg_clk``, and its driving cell
+at the two clock ports. Copy B is then clocked through copy A's forward buffers and wires, not
+through the views' arcs, and every path inside either copy is timed with that clock. It judges
+setup and hold on the groups that cross the abutment and on every endpoint of each copy, and the
+forwarded clocks' arrival at copy B's first clock cells against the forward bounds. The resets and
+the strap get no launch there: their paths inside a copy are the block's, and the views check
+times their launch across the pair. With 300 ps of hold uncertainty as its bad input, it fails.
+On release 1.1's views as rebuilt in run rebuild (the 66,010-cell base), every item passes at SS
+and FF: the worst slack inside each copy is the same in both copies (setup +103.3 ps at SS, hold
++7.4 ps at FF), so clocking the second copy through the first costs nothing inside it; every group
+that crosses the abutment reads 0.5 to 8.4 ps less than on the views (forward data hold +64.2 ps
+at FF, setup +156.4 ps at SS); and the forwarded ``clk`` reaches copy B's first clock cells
+110.5 ps (SS) and 78.5 ps (FF) after the first copy's clock pin. It has not run on release 1.2's
+views.
+
 Scan and test
 -------------
 
@@ -279,6 +297,11 @@ used. On eco-held-rules' views, the forward delay of ``clk`` to ``east_clk`` is 
 block is +0.7 ps (release 1.1: +0.9 ps); a top that took release 1.1's hold margins from its
 views should time the pair again with release 1.2's.
 
+These views and that GDS are the only ones of release 1.2. A build of release 1.2 from an empty
+folder on another machine (run rebuild) gave release 1.1's second base, of 66,010 cells, which
+passes sign-off, and on it the ECO's route did not end clean, so that build has no layout of
+release 1.2.
+
 Not checked
 -----------
 
@@ -290,7 +313,8 @@ Not checked
 * The SRAMs at SS and FF. Their views are typical only, and every figure that rests on them is an
   estimate.
 * Mirrored placement.
-* Flat timing of sixteen copies at the chip level. Only two copies were timed, on the views.
+* Flat timing of sixteen copies at the chip level. Only two copies were timed, on the views and
+  flat.
 * The pair in scan shift, and the pair at TT. The pair check runs the functional constraints at SS
   and FF.
 * Hold between the copies at the resets and the strap, which the pair check reports but does not

@@ -285,3 +285,14 @@ figures are the ``signoff`` command's, worst over its corners.
      - 66,258
      - 9,627 (sign-off); SIGNOFF PASS, 29 passed (``make signoff`` at bb18c83), every own check passes
      - ``eco-held-rules.rst``
+   * - rebuild
+     - 101fb52 (release 1.2's stages; two comments differ); ``make signoff`` in a clean clone on a replaced machine, empty build folder
+     - base: release 1.1 rebuilt (66,010-cell layout, as eco-version2's), GDS, sign-off, views, own checks, flat pair check by hand; ECO: placement, held round, last round
+     - base +6.8 (sign-off, ``func``)
+     - base 0.0 (sign-off)
+     - base +3.3 at FF (sign-off)
+     - none
+     - base: 0 (router), sign-off drc and lvs pass; ECO: last round ended with 61 router violations, stage failed
+     - base 66,010
+     - base 9,602 (sign-off); SIGNOFF PASS, 28 passed; ECO not built
+     - ``rebuild.rst``

@@ -9,12 +9,20 @@ review), and the runs that decided something are in `runs/`.
 
 <img src="runs/layout.png" width="640" alt="routed smvd: SRAMs orange, flip-flops dark blue, other cells and fillers light blue, pins red">
 
-**Status.** `make signoff` builds two designs, and both are signed off:
+**Status.** `make signoff` builds two designs, and both are signed off. On the machine that
+replaced the one of those runs it does not yet rebuild release 1.2 (run rebuild, below the table):
 
 | Design | Layout | Sign-off | Own checks |
 |---|---|---|---|
 | version 1, release 1.1 (`signoff/smvd.toml`) | release 1.1 rebuilt by `make signoff` from an empty build folder, the base of runs eco-reuse to eco-held-rules; every figure that sign-off records equals run seventh-pass's | SIGNOFF PASS, 28 passed with the lock compared (again in eco-held-rules) | pass; every seen-to-fail input fails (again in eco-held-rules) |
 | version 2, release 1.2 (`signoff/smvd_eco.toml`) | run eco-held-rules: the ECO stage of 55486f5 on that base, built by `make signoff` | SIGNOFF PASS, 29 passed with the lock compared, in `make signoff` from a clean checkout of bb18c83 | pass (77 checks) |
+
+In run rebuild (`runs/rebuild.rst`), `make signoff` from an empty build folder on the replaced
+machine built release 1.1 as its other layout, that of eco-version2 (66,010 cells): SIGNOFF PASS,
+28 passed, and every own check passes, the new flat pair check too. Release 1.2's ECO stage then
+failed: the last round of its route stopped twice on a pin without access and ended with 61 router
+violations. Why is not known. Until the ECO routes clean on that base too, release 1.2's only
+layout and views are run eco-held-rules'.
 
 Release 1.2 is the released design. Run eco-held-rules (`runs/eco-held-rules.rst`) ended the two
 items that run eco-last-round left: the forwarded clock's net `net3513`, open after the last round
@@ -62,7 +70,7 @@ layout and views, unless the row says otherwise. Release 1.1's figures are in
 | Coverage and mutants | 90% of lines and branches | 100% of lines, 99.35% of branches; mutants 30 of 30 and 20 of 20 caught on this run's draw, with one set aside in each draw (19 of 20 and a survivor in the other runs of this `make signoff`, above) |
 | Pins | east pins on their west twins' tracks and layers | every port on its edge, every east pin on its west twin's track (own check) |
 | Scan | eight `clk` chains within one flip-flop, one `cfg_clk` chain | shift simulation passes through all nine |
-| Abutted pair | setup and hold >= 0 between two copies | met on the hand-off views at SS and FF on every group that crosses the abutment; worst setup +192.2 ps at SS, worst hold +64.4 ps at FF (forward data); forwarded clocks 95.9 ps and 72.5 ps on the views' arcs |
+| Abutted pair | setup and hold >= 0 between two copies | met on the hand-off views at SS and FF on every group that crosses the abutment; worst setup +192.2 ps at SS, worst hold +64.4 ps at FF (forward data); forwarded clocks 95.9 ps and 72.5 ps on the views' arcs. Flat (two netlists with their SPEF, `make check-pair-flat`) on release 1.1's views of run rebuild only: met at SS and FF, inside each copy and across, forward data hold +64.2 ps at FF, inside each copy hold +7.4 ps at FF in both copies |
 | Timing views | each arc within 5 ps of flat timing, every port with an arc | 0.00 ps in every arc class at SS, TT and FF, no port without an arc (at the constraints' loads, with no input slew) |
 
 The SRAMs have typical views only, so every timing, power and drop figure that rests on them is an
@@ -74,7 +82,12 @@ Release 1.2 is version 2 of the macro, made as a functional ECO on the final rou
 release 1.1 (plan, Functional ECO). It is commit 4e0b4e0, which records run eco-held-rules: the
 ECO stage of 55486f5, signed off with SIGNOFF PASS by `make signoff` from a clean checkout of
 bb18c83 (the same flow and sources). The release bar, `signoff run signoff/smvd_eco.toml
---release`, has not been run on it. Its base is release 1.1 (flow a5de6b6, RTL 4e8bc98).
+--release`, has not been run on it. Its base is release 1.1 (flow a5de6b6, RTL 4e8bc98), as the
+66,161-cell layout of runs seventh-pass and eco-reuse. A build from an empty folder on a replaced
+machine (run rebuild, `runs/rebuild.rst`) gave release 1.1's other layout, of 66,010 cells, which
+passes sign-off and every own check; on it the ECO's last route round ended with 61 router
+violations, so release 1.2 could not be rebuilt there, and its only layout and views are run
+eco-held-rules'.
 What changes: the patched RTL is synthesized with the flow's settings; the cones of the six changed
 registers are copied into the database, less the 42 nets that the base already computes; each new
 gate reads the nearest copy of its signal, and a net on a port-to-port path through a buffer of
@@ -90,7 +103,7 @@ ECO's own in `shift` mode on the paths from `rst_n`, `cfg_rst_n` and `chain_pos`
 stage. The earlier routed attempts, runs eco-version2 (flow d063c94), eco-rounds (flow 699ca8f)
 and eco-last-round (flow 1f6a67e), failed sign-off; their records say why.
 
-Every view of both releases is rebuilt from a clean checkout with
+Every view of both releases is built from a clean checkout with
 
     make signoff
 
@@ -99,22 +112,24 @@ side, release 1.1's hand-off views, sign-off run and own checks, and the ECO's s
 views, sign-off run and own checks. The views are written to `build/smvd/views/` (release 1.1) and
 `build/smvd_eco/views/` (release 1.2): GDS, abstract LEF, Liberty at SS, TT and FF with early
 files, netlist, SPEF and the SDC of both modes. `make eco-final eco-views` builds release 1.2 alone
-on an existing base. The release bars are `signoff run signoff/smvd.toml --release` and
+on an existing base. On the base of run rebuild, the ECO's route stage fails (above). The release
+bars are `signoff run signoff/smvd.toml --release` and
 `signoff run signoff/smvd_eco.toml --release`, each with its own `--out`.
 
-Run times on this machine (15 cores, 47 GB, eight threads for the flow) have been:
+Run times on machines of this kind (15 cores, 47 GB, eight threads for the flow) have been:
 
 | Step | Time | Run |
 |---|---|---|
-| Synthesis to the final database and GDS of release 1.1 | 69 minutes to 2 hours; 2 hours 12 minutes in one clean run of a37b813 not recorded here | sixth-pass; eco-reuse's base (with an ECO trial beside it) |
-| of which detailed routing | 36 to 66.5 minutes at 24.9 to 26.3 GB; 86 minutes at 26.2 GB in that run | seventh-pass; eco-version2's base; sixth-pass for the memory |
-| Hand-off views of release 1.1 | 5.5 to 7 minutes; 11 minutes in that run | eco-version2's base; eco-reuse's base |
-| Sign-off run of release 1.1 | 34.5 to 46 minutes at four jobs, beside the ECO; about 30 minutes in that run | eco-version2's base; eco-reuse's and eco-rounds' base |
-| Own checks and seen-to-fail inputs | 48 minutes at two threads, one at a time; 25 to 52 minutes at three jobs of two threads | seventh-pass; eco-version2's base; eco-reuse's base, eco-rounds' base |
+| Synthesis to the final database and GDS of release 1.1 | 69 minutes to 2 hours; 2 hours 12 minutes in one clean run of a37b813 not recorded here; 74 minutes on the replaced machine | sixth-pass; eco-reuse's base (with an ECO trial beside it); rebuild |
+| of which detailed routing | 36 to 66.5 minutes at 24.5 to 26.3 GB; 86 minutes at 26.2 GB in that run | seventh-pass; eco-version2's base, rebuild; sixth-pass for the memory |
+| Hand-off views of release 1.1 | 5 to 7 minutes; 11 minutes in that run | rebuild, eco-version2's base; eco-reuse's base |
+| Sign-off run of release 1.1 | 34.5 to 46 minutes at four jobs, beside the ECO; about 30 minutes in that run; 14 minutes at eight jobs | eco-version2's base; eco-reuse's and eco-rounds' base; rebuild |
+| Own checks and seen-to-fail inputs | 48 minutes at two threads, one at a time; 25 to 52 minutes at three jobs of two threads | seventh-pass; eco-version2's base, rebuild; eco-reuse's base, eco-rounds' base |
+| Flat pair check | about 70 seconds a corner at two threads | rebuild |
 | ECO stage (netlists, cones, sweep, placement, repair, two route rounds, fill) at four threads | 46.5 minutes at 15.5 GB | eco-version2 |
-| ECO stage up to the first round (netlists, cones, sweep, placement, repair) at four threads | 21 to 26 minutes | eco-reuse; eco-last-round |
-| One round of the ECO's route with held wires, at four threads | 27 to 61 minutes for 188 to 217 nets (pin access 8, route 15, checker 5 in the shortest); 56 minutes at 13.6 GB for 217 nets | eco-rounds; eco-reuse (with the base's sign-off beside it); eco-held-rules |
-| Last round of the ECO's route, the whole design with every net an ordinary one (the rule nets held since 55486f5), at eight threads | 53 to 71 minutes at up to 27.6 GB, each with one stop on a pin without access | eco-held-rules; eco-last-round |
+| ECO stage up to the first round (netlists, cones, sweep, placement, repair) at four threads | 21 to 26 minutes; 7 minutes on the replaced machine | eco-reuse; eco-last-round; rebuild |
+| One round of the ECO's route with held wires, at four threads | 27 to 61 minutes for 188 to 217 nets (pin access 8, route 15, checker 5 in the shortest); 56 minutes at 13.6 GB for 217 nets; 36 minutes for 218 | eco-rounds; eco-reuse (with the base's sign-off beside it); eco-held-rules; rebuild |
+| Last round of the ECO's route, the whole design with every net an ordinary one (the rule nets held since 55486f5), at eight threads | 53 to 71 minutes at up to 27.6 GB, each with one stop on a pin without access; 46 minutes with two stops, ending with 61 violations | eco-held-rules; eco-last-round; rebuild |
 | ECO's threshold voltage ECO, final database and GDS | 4.5 to 13 minutes; 18 minutes with the `shift` one (7, 6 and 5) | eco-version2; eco-rounds; eco-held-rules |
 | ECO's hand-off views | 9 to 15 minutes | eco-last-round; eco-held-rules (beside the base's own checks) |
 | Sign-off run of release 1.2 | 53 minutes at four jobs; 28 to 32 minutes at eight | eco-rounds; eco-last-round, eco-held-rules |
@@ -131,7 +146,9 @@ from a stripe of its net (`runs/rail-ends.rst`), and a last hold repair on the l
 with the rails at 0.446%. A rebuild of release 1.1 from a clean checkout was not identical to run
 seventh-pass in eco-version2 (66,010 cells in place of 66,161, `runs/eco-version2.rst`); the rebuild
 of run eco-reuse gives every figure that sign-off records as seventh-pass did
-(`runs/eco-reuse.rst`).
+(`runs/eco-reuse.rst`), and that of run rebuild eco-version2's 66,010-cell layout again
+(`runs/rebuild.rst`). On the machine of run rebuild, global placement and global route each repeat
+byte for byte from the same input; why clean rebuilds give two layouts is not known.
 
 ## Tools
 
@@ -170,7 +187,7 @@ checks never change it. The two sign-off runs record into `runs/signoff.csv` in 
 | `make eco-checker-fault` | a short drawn on a copy of release 1.1's final database, which that check must count (part of `make checks-faults`) |
 | `make eco-final eco-views` | release 1.2's timing ECO, its timing ECO in `shift` mode (`flow/eco_shift.tcl`), final database and GDS, and its hand-off set under `build/smvd_eco/views/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make checks` | the own checks of targets that `signoff` does not measure (`checks/`), among them the boundary arcs of the views against flat timing and two abutted copies on the views |
+| `make checks` | the own checks of targets that `signoff` does not measure (`checks/`), among them the boundary arcs of the views against flat timing, and two abutted copies on the views and flat on the hand-off netlist and SPEF |
 | `make checks-faults` | each own check on a bad input, which it must fail |
 | `make -C model check` | the C model's known answers |
 | `make -C model cases` | regenerates the job vectors in `tests/cases/` |
