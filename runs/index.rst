@@ -294,5 +294,5 @@ figures are the ``signoff`` command's, worst over its corners.
      - none
      - base: 0 (router), sign-off drc and lvs pass; ECO: last round ended with 61 router violations, stage failed
      - base 66,010
-     - base 9,602 (sign-off); SIGNOFF PASS, 28 passed; ECO not built
+     - base 9,602 (sign-off); SIGNOFF PASS, 28 passed, and 29 at the release bar; ECO not built
      - ``rebuild.rst``

@@ -147,7 +147,8 @@ with the rails at 0.446%. A rebuild of release 1.1 from a clean checkout was not
 seventh-pass in eco-version2 (66,010 cells in place of 66,161, `runs/eco-version2.rst`); the rebuild
 of run eco-reuse gives every figure that sign-off records as seventh-pass did
 (`runs/eco-reuse.rst`), and that of run rebuild eco-version2's 66,010-cell layout again
-(`runs/rebuild.rst`). On the machine of run rebuild, global placement and global route each repeat
+(`runs/rebuild.rst`), on which the release bar gives SIGNOFF PASS with 29 passed, the recorded
+figures among them. On the machine of run rebuild, global placement and global route each repeat
 byte for byte from the same input; why clean rebuilds give two layouts is not known.
 
 ## Tools
