@@ -615,7 +615,10 @@ gives, which is never before the window and original beats accepted with it or b
    * - ``ties``
      - equal least costs (the earlier index wins), N = 1 and N = 32
    * - ``random``
-     - random jobs
+     - random jobs; then every offset index winning in both store entries; then 32 jobs of 16x16
+       whose every 8x8 residual is 1023 or -1023 times one Hadamard basis pattern, each of the 64
+       patterns once in each sign, so that every coefficient position, odd and even of each pair,
+       reaches the largest magnitude of 65,472 with its bit 15 set
    * - ``backpressure``
      - random stalls on every west port, ``res_ready`` and the east readies
    * - ``reuse``
@@ -692,6 +695,11 @@ Known weaknesses of the bench:
   Three of the new checks have not been seen to fail: the clear edge outside its allowed window,
   no pass of the clear surviving, and the internal build's check that a beat fell on the edge.
 
+* A fault that drops the top bit of a pair sum in the SATD (the 18-bit sum of two magnitudes and
+  their carries) cannot be seen at the ports. Two coefficients of one pair sum, or differ, over 32
+  of the 64 residuals, each at most 1023, so their two magnitudes add up to at most 65,472 and that
+  bit is never set. A copy of the RTL with that sum one bit narrower passes every sign-off run of the
+  bench.
 * The write fence cannot be seen at the ports. A job issues at least three cycles after its last
   descriptor beat and at a slot boundary, and the banks are idle in the last two cycles of every
   slot, so two-entry queues always drain before the first read. A copy of the RTL without the fence

@@ -981,6 +981,75 @@ static void make_winners(void)
         fail("a job's best cost is too close to its second");
 }
 
+/*
+ * Each 8x8 sub-block's residual is +-1023 times one Hadamard basis pattern,
+ * so the transform gives that one coefficient the largest magnitude there is,
+ * 64 * 1023 = 65472, with bit 15 set, and every other coefficient 0. The
+ * original is 1023 where the residual is positive and 0 elsewhere; both
+ * windows hold the complement at integer phase, so their average is exact.
+ * Four sub-blocks a job and 32 jobs give each of the 64 patterns once with
+ * each sign, so every coefficient position reaches its top magnitude bit in
+ * both signs.
+ */
+static int walsh(int u, int y)
+{
+    int bits = u & y;
+    int parity = 0;
+
+    while (bits) {
+        parity ^= bits & 1;
+        bits >>= 1;
+    }
+    return parity ? -1 : 1;
+}
+
+static void make_basis(void)
+{
+    int j;
+
+    begin_set("basis", 8, 0xBA515u);
+    for (j = 0; j < 32; j++) {
+        int sign = j < 16 ? 1 : -1;
+        int list;
+        int r;
+        int c;
+        int s;
+
+        start_plan(j, 3, 1);
+        plan.lambda = (uint32_t)random_range(0, 1 << 16);
+        plan.mvd_x = random_range(-20, 20);
+        plan.mvd_y = random_range(-20, 20);
+
+        for (list = 0; list < SMVD_LISTS; list++)
+            for (r = 0; r < SMVD_WINDOW_ROWS; r++)
+                for (c = 0; c < SMVD_WINDOW_COLUMNS; c++)
+                    plan.window[list][r][c] = random_range(0, 1023);
+        for (s = 0; s < 4; s++) {
+            int pattern = 4 * (j % 16) + s;
+            int u = pattern / 8;
+            int v = pattern % 8;
+            int sx = 8 * (s % 2);
+            int sy = 8 * (s / 2);
+            int y;
+            int x;
+
+            for (y = 0; y < 8; y++) {
+                for (x = 0; x < 8; x++) {
+                    int high = sign * walsh(u, y) * walsh(v, x) > 0;
+
+                    plan.original[sy + y][sx + x] = high ? 1023 : 0;
+                    for (list = 0; list < SMVD_LISTS; list++)
+                        plan.window[list][7 + sy + y][7 + sx + x] = high ? 0 : 1023;
+                }
+            }
+        }
+        set.target[j] = 0;
+        add_job();
+        if ((set.outcome[j].result & 0xFFFFFF) != 4 * 16368 + smvd_rate(plan.lambda, plan.mvd_x, plan.mvd_y))
+            fail("a job's cost is not four times the largest sub-block SATD plus its rate");
+    }
+}
+
 int main(int argc, char **argv)
 {
     const char *directory = argc > 1 ? argv[1] : ".";
@@ -1017,6 +1086,10 @@ int main(int argc, char **argv)
     write_set(directory);
 
     make_winners();
+    report_set();
+    write_set(directory);
+
+    make_basis();
     report_set();
     write_set(directory);
 

@@ -166,6 +166,12 @@
     all_jobs(order);
     request_jobs(order, 1'b1, 1'b1);
     wait_jobs();
+
+    // Every Hadamard coefficient at its largest magnitude, in both signs
+    load_set("basis");
+    all_jobs(order);
+    request_jobs(order, 1'b1, 1'b1);
+    wait_jobs();
   endtask
 
   task automatic run_backpressure();
